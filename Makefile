@@ -252,6 +252,14 @@ check-bad-cases:
 	@grep -q "HOT SPOT VDD window at (100, 150) um: 6.80 mV.*cause clock buffers" build/ir_hotspots_bad.log
 	@grep -q "HOT SPOT VSS window at (200, 50) um: 3.60 mV.*cause lane multipliers" build/ir_hotspots_bad.log
 	@grep -q "IR HOT SPOTS FAIL: 2 windows" build/ir_hotspots_bad.log
+	@python3 scripts/scan_shift.py tests/cases/scan_bad/vcap.v --work build/scan_bad > build/scan_bad.log 2>&1; \
+	  test $$? -eq 1
+	@grep -q "SCAN SHIFT FAIL: chain 4 gives 31 wrong bits of 64 at scan_out\[4\], first at cycle 3" build/scan_bad.log
+	@test $$(grep -c "^chain [0-35-8]: 64 bits through 3 flops" build/scan_bad.log) -eq 8
+	@python3 scripts/ir_summary.py tests/cases/ir_map_bad --png build/ir_map_bad.png > build/ir_map_bad.log 2>&1; \
+	  test $$? -eq 1
+	@grep -q "IR MAP FAIL: VDD 20.50 mV (1.708 %) over 19.2 mV; VSS 19.60 mV (1.633 %) over 19.2 mV" \
+	  build/ir_map_bad.log
 	@python3 scripts/check_current_density.py tests/cases/current_bad tests/cases/current_bad/vcap.def \
 	  > build/current_bad.log 2>&1; test $$? -eq 1
 	@grep -q "VDD strap TopMetal1 14 um at (100.00, 50.00): 17.857 mA/um" build/current_bad.log
@@ -280,7 +288,35 @@ check-bad-cases:
 	@grep -q 'line 7: can.t read "::env(AXI_OUTPUT_DELAY)"' build/handoff_sdc_bad.log
 	@grep -q 'line 8: invalid command name "expr"' build/handoff_sdc_bad.log
 	@grep -q "line 10: set_driving_cell names a path of this machine" build/handoff_sdc_bad.log
-	@echo "check-bad-cases: floorplan, TopMetal2, X, clock tree, power, IR hot spot, current density, timing correlation, BIST fault and hand-off view checks fail on their bad cases"
+	@$(MAKE) --no-print-directory bench-bad
+	@echo "check-bad-cases: floorplan, TopMetal2, X, clock tree, power, scan shift, IR map, IR hot spot, current density, timing correlation, BIST fault and hand-off view checks and the bench fail on their bad cases"
+
+# BENCH ON ITS BAD CASE
+# The video model must refuse skew changes that it cannot apply. Verilator stops at the first
+# error by default, so the second run raises the limit to see all three refusals. The clock gate
+# wrapper's cell comes from the same copy of the kit's models as in the power runs.
+BENCH_BAD := build/bench_bad
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: bench-bad
+bench-bad:
+	@mkdir -p $(BENCH_BAD)
+	@python3 -c "import sys; sys.path.insert(0, 'scripts'); import power_workloads; \
+	  power_workloads.cell_models('$(PDK_ROOT)/ihp-sg13g2/libs.ref', '$(BENCH_BAD)')"
+	@taskset -c $(CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -DFUNCTIONAL --top-module vcap_tb -j $(THREADS) --build-jobs $(THREADS) --Mdir $(BENCH_BAD) -o vcap_tb \
+	  $(KIT_CELLS)/sg13g2_udp.v $(BENCH_BAD)/sg13g2_stdcell.v $(KIT_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_VERILOG)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(KIT_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(BENCH_FILES) > $(BENCH_BAD)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BAD)/build.log; exit 1; }
+	@$(BENCH_BAD)/vcap_tb +test=skew_bad > build/skew_bad.log 2>&1; test $$? -ne 0
+	@grep -q "channel 0: skew change for bit 9" build/skew_bad.log
+	@$(BENCH_BAD)/vcap_tb +test=skew_bad +verilator+error+limit+10 > build/skew_bad_all.log 2>&1 || true
+	@grep -q "channel 0: skew change for bit 9" build/skew_bad_all.log
+	@grep -q "channel 0: skew change at line 1 byte 5000 lies outside the stream" build/skew_bad_all.log
+	@grep -q "channel 0: skew change at line 1000 byte 16 never reached" build/skew_bad_all.log
+	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
 
 # Four-state simulation: no control output unknown after reset
 xcheck:

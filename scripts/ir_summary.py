@@ -285,6 +285,22 @@ def main():
           " white over" % (png, os.path.getsize(png), BIN_UM, limit_mv))
     print("power density right in %.0f um bins, blue 0 to red %.1f W/cm2 (99.5th percentile), white over;"
           " the instances hold %.1f mW" % (POWER_BLOCK * BIN_UM, full_scale, 1000.0 * instance_watts))
+
+    # VERDICT
+    # The solver's worst node and the worst cell are both held to the limit, since a cell can
+    # sit lower than the grid's worst node only if the two solutions disagree.
+    print()
+    over = []
+    for net in NETS:
+        drop = max(report["%s_full_drop_mv" % net], shares[net]["cell"])
+        if drop > limit_mv:
+            over.append("%s %.2f mV (%.3f %%) over %.1f mV" % (net, drop, 0.1 * drop / supply, limit_mv))
+    if over:
+        print("IR MAP FAIL: %s" % "; ".join(over))
+        return 1
+    print("IR MAP PASS: VDD %.2f mV, VSS %.2f mV, limit %.1f mV" % (
+        max(report["VDD_full_drop_mv"], shares["VDD"]["cell"]), max(report["VSS_full_drop_mv"], shares["VSS"]["cell"]),
+        limit_mv))
     return 0
 
 
