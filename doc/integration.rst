@@ -32,7 +32,7 @@ The core_clk tree inside the block has an insertion delay of at most
 included, at the slow and the fast corner. The clock reaches the registers
 of the AXI, interrupt and BIST result ports within 0.25 ns of their mean
 arrival. The chip balances the clock of the DRAM controller's port against
-that mean arrival. The figures of the release layout (run10, extracted,
+that mean arrival. The figures of the release layout (run12, extracted,
 ``make check-tree``) are:
 
 .. list-table::
@@ -146,6 +146,14 @@ synchronize it. ``mbist_en`` is synchronized inside the block and may come
 from any clock. ``test_mode`` and ``scan_en`` are static in functional use
 and held low.
 
+The abstract LEF gives its pins no antenna areas, since OpenROAD writes
+none. In the final netlist every used input drives one cell next to its
+pin: a port buffer, or a hold delay cell on ``axi_bid`` and ``scan_in``.
+``mbist_en`` and ``pclk`` also carry an antenna diode, and
+``apb_paddr[1:0]``, ``apb_pprot[2:0]`` and ``axi_bresp[0]`` drive nothing.
+The chip's wires up to the pins are therefore checked on the merged GDS
+with the kit's antenna deck, or given a diode beside each input pin.
+
 Video inputs
 ------------
 
@@ -186,7 +194,7 @@ level its 24 mV share.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run10, typical corner, 1.20 V)
+   * - figure (run12, typical corner, 1.20 V)
      - value
    * - virus power, sign-off
      - 118.7 mW, 99 mA a rail
@@ -282,9 +290,9 @@ These figures rest on typical views or on assumptions and are estimates:
   their own figure.
 - The Liberty views carry no derate, so setup and hold at the chip through
   them hold less margin than the block's own derated timing (up to 0.27 ns
-  of setup and 0.17 ns of hold at the slow corner in run10). Each holds one
+  of setup and 0.17 ns of hold at the slow corner in run12). Each holds one
   clock-to-output value, which matched the early and the late flat arrival
-  to within 14 ps in run10.
+  to within 14 ps in run12.
 
 Deliverables
 ------------
@@ -300,7 +308,8 @@ database.
    * - GDS
      - final layout
    * - abstract LEF
-     - outline, signal and supply pins, obstructions on every layer
+     - outline, signal and supply pins, obstructions on every layer, no
+       antenna areas (Port budgets)
    * - Liberty
      - timing model of the final layout, one per corner: slow (1.08 V,
        125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), each written

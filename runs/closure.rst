@@ -405,5 +405,6 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules and density (``decks.extra_rules = false``).
-- No whole ``make signoff`` has run with the fixed power script.
+- No whole ``make signoff`` had run with the fixed power script. run11 and
+  run12 did (Release 1.0: run11 and run12).
 - The clock tree's skew margin is 33 ps (0.567 ns against 0.6 ns at slow).

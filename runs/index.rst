@@ -117,3 +117,21 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - main deck 0, router 0, antenna 0
      - 78,149 without fill / 63.87 % final
      - closure.rst
+   * - run11
+     - 1338017, flow of c7dae10
+     - make signoff from a clean clone, every own check passing, SIGNOFF PASS; release run on it
+     - sign-off +0.071 / 0 (slow), same as run10
+     - +0.051 at sign-off (fast), +0.110 (slow)
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 78,149 without fill / 63.87 % final, GDS identical to run10's
+     - release.rst
+   * - run12
+     - 1338017, flow of 748b483 (release 1.0)
+     - make signoff from a clean clone, every own check passing, SIGNOFF PASS; release run on it
+     - sign-off +0.071 / 0 (slow), +1.429 typical, +1.620 fast
+     - +0.051 at sign-off (fast), +0.110 (slow)
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 78,149 without fill / 63.87 % final, GDS identical to run10's
+     - release.rst
