@@ -8,7 +8,8 @@ DESIGN := vcap
 BUILD ?= build/$(DESIGN)
 TAPS ?=
 ABC_MODE ?= map
-export BUILD TAPS ABC_MODE
+TREE ?= builder
+export BUILD TAPS ABC_MODE TREE
 
 # OpenROAD runs on a fixed number of threads pinned to as many cores, so that a stage repeats
 # its result.
@@ -22,7 +23,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODES := func shift mbist
 SETTINGS := flow/settings.tcl flow/corner_rc.tcl constraints/vcap_func.sdc constraints/vcap_common.sdc
 
-.PHONY: all synth floorplan scan pdn place cts cts_repair groute route eco final gds handoff signoff check-correlation check-tree check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts cts_repair groute route eco final gds handoff signoff check-correlation check-tree check-tree-placed check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
 all: cts
 
 # STAGE STAMPS
@@ -111,7 +112,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.sha256
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(SETTINGS) $(BUILD)/4_place.odb)
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(BUILD)/4_place.odb,TREE=$(TREE))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 	$(call openroad_stage,5_cts,cts)
@@ -194,6 +195,17 @@ check-tree: $(BUILD)/$(TREE_STAGE).odb $(BUILD)/$(TREE_STAGE).spef
 	    > $(BUILD)/logs/tree_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/tree_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/check_tree.py $(BUILD)/reports/tree_slow.csv $(BUILD)/reports/tree_fast.csv
+
+# The same check on placement estimates, to judge a tree before routing.
+check-tree-placed: $(BUILD)/$(TREE_STAGE).odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports/$(TREE_STAGE)
+	@for corner in slow fast; do \
+	  echo "tree $$corner: $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log"; \
+	  TREE_STAGE=$(TREE_STAGE) TREE_CORNER=$$corner TREE_CSV=$(BUILD)/reports/$(TREE_STAGE)/tree_$$corner.csv \
+	    $(OPENROAD) flow/tree_arrivals.tcl \
+	    > $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_tree.py $(BUILD)/reports/$(TREE_STAGE)/tree_slow.csv $(BUILD)/reports/$(TREE_STAGE)/tree_fast.csv
 
 # CI PLACEMENT CHECK
 # Constraints of every mode, macros and supplies right after global placement. All modes are
@@ -282,6 +294,10 @@ check-bad-cases:
 	@grep -q "irq\[0\] is INPUT in the LEF, OUTPUT in the DEF" build/lef_bad.log
 	@grep -q "VSS has 2 pins on the north edge, planned 3" build/lef_bad.log
 	@grep -q "no obstruction on TopMetal1" build/lef_bad.log
+	@grep -q "apb_paddr\[0\] has no ANTENNAGATEAREA in the LEF, expected 0 um2 on Metal2" build/lef_bad.log
+	@grep -q "axi_awready ANTENNAGATEAREA 0.2132 um2 in the LEF, expected 0.1807 um2 (input7803 A)" build/lef_bad.log
+	@grep -q "irq\[0\] ANTENNADIFFAREA 0.7086 um2 in the LEF, expected 2.724 um2 (output8025 X, ANTENNA_irq0 A)" build/lef_bad.log
+	@grep -q "LEF FAIL: 12 misses" build/lef_bad.log
 	@python3 scripts/check_handoff_sdc.py tests/cases/handoff_sdc_bad/vcap.sdc --work build/handoff_sdc_bad \
 	  > build/handoff_sdc_bad.log 2>&1; test $$? -eq 1
 	@grep -q 'line 4: invalid command name "source"' build/handoff_sdc_bad.log
@@ -365,7 +381,7 @@ handoff: $(HANDOFF_VIEWS) $(BUILD)/final.gds
 	cp $(BUILD)/power/virus.saif $(HANDOFF)/vcap_virus.saif
 
 $(BUILD)/handoff.sha256: $(BUILD)/final.odb FORCE
-	$(call stamp,flow/handoff.tcl $(SETTINGS) $(BUILD)/final.odb)
+	$(call stamp,flow/handoff.tcl scripts/lef_antenna.py $(SETTINGS) $(BUILD)/final.odb)
 
 $(HANDOFF)/vcap.lef: export HANDOFF_VIEW = lef
 $(HANDOFF)/vcap.lef: $(BUILD)/handoff.sha256

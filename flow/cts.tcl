@@ -45,53 +45,7 @@ $root setLocation $root_x [$core yMin]
 $root setPlacementStatus FIRM
 puts [format "root buffer at %.2f %.2f um" [expr {double($root_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
 
-# CORE_CLK AND PCLK TREES
-# Liberty's fanout limit of 8 binds the tree too, so a leaf cluster holds at most eight sinks.
-# Branches are rebuffered each 200 um. Leaves are buf_8: buf_4 leaves cut the clock power by a further tenth
-# but their delay follows each cluster's load, and skew rose to 0.50 ns on placement estimates.
-# At 150 um the extra stages took the latest sink past 3.1 ns.
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_buffer sg13g2_buf_8 -repair_clock_nets
-
-# TREE BUFFER SIZES
-# The tree builder puts buf_16 on every level above the leaves. Where such a buffer drives one
-# or two loads (a rebuffered branch) or drives no buffer at all, buf_8 carries the load, so only
-# the trunk and the wide branches keep buf_16. Both kinds sit on every branch alike, so the
-# balance holds: on placement estimates the clock power fell by 13 % with skew unchanged.
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
-    continue
-  }
-  set loads 0
-  set buffer_loads 0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        incr buffer_loads
-      }
-    }
-  }
-  if {$loads <= 2 || $buffer_loads == 0} {
-    replace_cell [get_cells [$inst getName]] sg13g2_buf_8
-    incr resized
-  }
-}
-puts "$resized tree buffers resized to buf_8"
-
-# SRAM CLOCKS ON THE REGISTER TREE
-# The plan puts every SRAM clock pin between 0.3 ns before the register mean and the mean, at
-# both corners, and the early edge helps the 6.45 ns read path. Each pin joins the input net of
-# a buffer of the ungated tree within 300 um that has a free fanout slot, the one whose arrival
-# lies nearest 0.25 ns before the register mean at the slow corner and 0.12 ns at the fast one,
-# and never more than 0.3 ns before it. Each 100 um of wire to the pin counts as 0.05 ns more.
-# The target sits early in the window because routing moves the macro pins 0.07 to 0.20 ns later
-# against the registers: in run8, aimed at 0.15 ns, three ended after the mean. The leaf
-# buffers' input nets near the FIFOs all arrive later than that, so the buffers of every level
-# are candidates.
+# CLOCK NET QUERIES
 proc clock_pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -152,6 +106,63 @@ proc ungated {net} {
   }
 }
 
+# TREE DESIGN
+# TREE selects the tree: "builder" is the tree builder's tree of release 1.0, "designed" the
+# scripted H-tree with region trees below it.
+set tree [expr {[info exists ::env(TREE)] ? $::env(TREE) : "builder"}]
+if {$tree eq "designed"} {
+  source flow/clock_tree.tcl
+} elseif {$tree eq "builder"} {
+  # CORE_CLK AND PCLK TREES
+  # Liberty's fanout limit of 8 binds the tree too, so a leaf cluster holds at most eight sinks.
+  # Branches are rebuffered each 200 um. Leaves are buf_8: buf_4 leaves cut the clock power by a further tenth
+  # but their delay follows each cluster's load, and skew rose to 0.50 ns on placement estimates.
+  # At 150 um the extra stages took the latest sink past 3.1 ns.
+  estimate_parasitics -placement
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_8 -repair_clock_nets
+
+  # TREE BUFFER SIZES
+  # The tree builder puts buf_16 on every level above the leaves. Where such a buffer drives one
+  # or two loads (a rebuffered branch) or drives no buffer at all, buf_8 carries the load, so only
+  # the trunk and the wide branches keep buf_16. Both kinds sit on every branch alike, so the
+  # balance holds: on placement estimates the clock power fell by 13 % with skew unchanged.
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      continue
+    }
+    set loads 0
+    set buffer_loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          incr buffer_loads
+        }
+      }
+    }
+    if {$loads <= 2 || $buffer_loads == 0} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      incr resized
+    }
+  }
+  puts "$resized tree buffers resized to buf_8"
+} else {
+  error "TREE is $tree, not builder or designed"
+}
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# The plan puts every SRAM clock pin between 0.3 ns before the register mean and the mean, at
+# both corners, and the early edge helps the 6.45 ns read path. Each pin joins the input net of
+# a buffer of the ungated tree within 300 um that has a free fanout slot, the one whose arrival
+# lies nearest 0.25 ns before the register mean at the slow corner and 0.12 ns at the fast one,
+# and never more than 0.3 ns before it. Each 100 um of wire to the pin counts as 0.05 ns more.
+# The target sits early in the window because routing moves the macro pins 0.07 to 0.20 ns later
+# against the registers: in run8, aimed at 0.15 ns, three ended after the mean. The leaf
+# buffers' input nets near the FIFOs all arrive later than that, so the buffers of every level
+# are candidates.
 set ::clock_tree_built 1
 setup_timing $func_sdc
 free_test_inputs
@@ -181,7 +192,7 @@ puts [format "register mean %.3f ns slow, %.3f ns fast over %d clock pins" \
 set leaves {}
 set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[string match clkbuf*_leaf_* [$inst getName]]} {
     lappend leaves $inst
   }
   if {[string match clkbuf_* [$inst getName]]} {
