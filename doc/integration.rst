@@ -146,13 +146,22 @@ synchronize it. ``mbist_en`` is synchronized inside the block and may come
 from any clock. ``test_mode`` and ``scan_en`` are static in functional use
 and held low.
 
-The abstract LEF gives its pins no antenna areas, since OpenROAD writes
-none. In the final netlist every used input drives one cell next to its
-pin: a port buffer, or a hold delay cell on ``axi_bid`` and ``scan_in``.
-``mbist_en`` and ``pclk`` also carry an antenna diode, and
-``apb_paddr[1:0]``, ``apb_pprot[2:0]`` and ``axi_bresp[0]`` drive nothing.
-The chip's wires up to the pins are therefore checked on the merged GDS
-with the kit's antenna deck, or given a diode beside each input pin.
+The abstract LEF gives each signal pin its antenna areas on the pin's
+layer. OpenROAD's abstract writer leaves them out, so the hand-off adds them
+from the final database, with each cell pin's figures from the kit's cell
+views (``scripts/lef_antenna.py``). An input carries the gate area of the
+cell pins on its net, and an output the diffusion area of its driver. An
+antenna diode on the net adds its diffusion area, and cell inputs on an
+output's net add their gate area. In the final netlist every used input
+drives one cell next to its pin: a port buffer, or a hold delay cell on
+``axi_bid`` and ``scan_in``. ``mbist_en`` and ``pclk`` also carry an
+antenna diode, and ``apb_paddr[1:0]``, ``apb_pprot[2:0]`` and
+``axi_bresp[0]`` drive nothing, so their gate area is given as 0.
+``make check-lef`` compares every figure with the final DEF and the kit's
+cell LEF. The LEF gives no metal area for the block's own wires from a pin
+to its cells, so a chip tool that adds up wire area along a net counts only
+the chip's wires. The merged GDS is therefore still checked with the kit's
+antenna deck.
 
 Video inputs
 ------------
@@ -308,8 +317,8 @@ database.
    * - GDS
      - final layout
    * - abstract LEF
-     - outline, signal and supply pins, obstructions on every layer, no
-       antenna areas (Port budgets)
+     - outline, signal and supply pins, antenna gate and diffusion areas
+       of the signal pins, obstructions on every layer (Port budgets)
    * - Liberty
      - timing model of the final layout, one per corner: slow (1.08 V,
        125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), each written

@@ -50,6 +50,10 @@ switch $view {
   lef {
     read_db $database
     write_abstract_lef -bloat_occupied_layers $handoff/vcap.lef
+
+    # write_abstract_lef gives the pins no antenna areas, and the Tcl interface of the database
+    # cannot read a cell pin's areas, so a Python session adds them from the same database.
+    puts [exec python3 scripts/lef_antenna.py $database $handoff/vcap.lef 2>@1]
   }
 
   netlist {

@@ -13,9 +13,13 @@ TAP_TOLERANCE_UM = 25.0                   # a net's pin stands beside the site, 
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 NM = 1000.0                               # coordinates are compared in whole nanometres
 SHOWN = 12                                # failures listed per group
+AREA_TOLERANCE_UM2 = 0.0001               # antenna areas; the kit's smallest is 0.0975 um2
+ANTENNA_KINDS = ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
+DIRECTION_AREAS = {"INPUT": ANTENNA_KINDS[:1], "OUTPUT": ANTENNA_KINDS[1:], "INOUT": ANTENNA_KINDS}
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 RECT = re.compile(r"RECT\s+(?:MASK\s+\d+\s+)?(%s)\s+(%s)\s+(%s)\s+(%s)$" % ((NUMBER,) * 4))
+ANTENNA_AREA = re.compile(r"(%s)\s+(%s)\s+LAYER\s+(\S+)$" % ("|".join(ANTENNA_KINDS), NUMBER))
 POINT = re.compile(r"\(\s*(%s)\s+(%s)\s*\)" % (NUMBER, NUMBER))
 
 
@@ -26,6 +30,9 @@ class Pin:
         self.use = "SIGNAL"
         self.shapes = []        # (layer, (x0, y0, x1, y1)) in nanometres
         self.ports = []         # shapes grouped by port
+        self.net = None
+        self.antenna = {}       # kind: [(text of the value, layer)]
+        self.models = []
 
     def layers(self):
         return sorted({layer for layer, _ in self.shapes})
@@ -102,6 +109,11 @@ def read_lef(path, failures):
                 pin.use = words[1]
             elif context == "PIN" and keyword == "SHAPE":
                 continue
+            elif context == "PIN" and ANTENNA_AREA.match(line):
+                kind, value, area_layer = ANTENNA_AREA.match(line).groups()
+                pin.antenna.setdefault(kind, []).append((value, area_layer))
+            elif context == "PIN" and keyword == "ANTENNAMODEL" and len(words) == 2:
+                pin.models.append(words[1])
             elif context == "PIN" and keyword == "PORT":
                 port = []
                 stack.append("PORT")
@@ -159,6 +171,7 @@ def parse_def_pin(statement, scale, where, failures):
         keyword = tokens[position + 1]
         position += 2
         if keyword == "NET":
+            pin.net = tokens[position]
             position += 1
         elif keyword == "SPECIAL":
             continue
@@ -204,18 +217,36 @@ def parse_def_pin(statement, scale, where, failures):
     return pin
 
 
+def add_connections(words, connections):
+    """Appends the (instance, pin) pairs that open words; True once the list has ended."""
+    position = 0
+    while position < len(words):
+        if words[position] in ("+", ";"):
+            return True
+        if words[position] != "(" or position + 3 >= len(words) or words[position + 3] != ")":
+            raise ValueError(" ".join(words[position:position + 4]))
+        connections.append((words[position + 1], words[position + 2]))
+        position += 4
+    return False
+
+
 def read_def(path, failures):
-    """The die box and the pins, in nanometres. Only the header and the PINS section are read."""
+    """The die box and the pins in nanometres, each component's master and each net's
+    connections. SPECIALNETS and the wiring of NETS are skipped."""
     scale = None
     die = None
     pins = {}
+    masters = {}
+    nets = {}
+    section = None
     statement = ""
-    inside = False
     start = 0
+    net = None
+    listed = False
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.strip()
-            if not inside:
+            if section is None:
                 if line.startswith("UNITS DISTANCE MICRONS"):
                     scale = float(line.split()[3])
                 elif line.startswith("DIEAREA"):
@@ -225,22 +256,115 @@ def read_def(path, failures):
                                          (path, number)))
                     else:
                         die = ordered(nanometres(points[0] + points[1], scale))
-                elif line.startswith("PINS "):
-                    inside = True
+                elif line.startswith(("PINS ", "COMPONENTS ", "NETS ")):
+                    section = line.split()[0]
                 continue
-            if line.startswith("END PINS"):
-                break
-            if not statement:
-                start = number
-            statement += " " + line
-            if statement.rstrip().endswith(";"):
-                pin = parse_def_pin(statement.strip().rstrip(";"), scale or 1.0, "%s:%d" % (path, start), failures)
-                if pin is not None:
-                    pins[pin.name] = pin
-                statement = ""
+            if line == "END " + section:
+                section = None
+                continue
+
+            if section == "PINS":
+                if not statement:
+                    start = number
+                statement += " " + line
+                if statement.rstrip().endswith(";"):
+                    pin = parse_def_pin(statement.strip().rstrip(";"), scale or 1.0, "%s:%d" % (path, start),
+                                        failures)
+                    if pin is not None:
+                        pins[pin.name] = pin
+                    statement = ""
+
+            elif section == "COMPONENTS" and line.startswith("- "):
+                words = line.split()
+                if len(words) < 3:
+                    failures.append(("input", "%s:%d: unparsed component %s" % (path, number, line)))
+                else:
+                    masters[words[1]] = words[2]
+
+            elif section == "NETS":
+                words = line.split()
+                if net is None:
+                    if words[:1] != ["-"] or len(words) < 2:
+                        failures.append(("input", "%s:%d: unparsed net %s" % (path, number, line[:80])))
+                        continue
+                    net, words, listed = words[1], words[2:], False
+                    nets[net] = []
+                if not listed:
+                    try:
+                        listed = add_connections(words, nets[net])
+                    except ValueError as error:
+                        failures.append(("input", "%s:%d: net %s: unparsed connection %s" % (path, number, net, error)))
+                        listed = True
+                if line.endswith(";"):
+                    net = None
     if die is None or not pins:
         failures.append(("input", "%s: no die area or no PINS section" % path))
-    return die, pins
+    if not masters or not nets:
+        failures.append(("input", "%s: no COMPONENTS or no NETS section" % path))
+    return die, pins, masters, nets
+
+
+# KIT CELLS
+class KitPin:
+    def __init__(self):
+        self.gate = []          # OXIDE1 entries, (area, layer)
+        self.diffusion = []
+        self.models = set()
+
+    # A pin that lists its gate on two layers (D of sg13g2_sdfbbp_1) has one gate, so the layers
+    # are not added up.
+    def area(self, kind):
+        entries = self.gate if kind == "ANTENNAGATEAREA" else self.diffusion
+        return max([area for area, _ in entries] or [0.0])
+
+
+def read_kit_cells(path, failures):
+    """{master: {pin: KitPin}} from a cell or macro LEF of the kit."""
+    cells = {}
+    macro = None
+    pin = None
+    model = "OXIDE1"
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            words = raw.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = cells.setdefault(words[1], {})
+            elif macro is not None and pin is None and words[0] == "PIN" and len(words) == 2:
+                pin = macro.setdefault(words[1], KitPin())
+                model = "OXIDE1"
+            elif pin is not None and words[0] == "ANTENNAMODEL":
+                model = words[1]
+                pin.models.add(model)
+            elif pin is not None and words[0] in ANTENNA_KINDS:
+                match = ANTENNA_AREA.match(" ".join(words))
+                if match is None:
+                    failures.append(("input", "%s:%d: unparsed line %s" % (path, number, raw.strip())))
+                elif words[0] == "ANTENNADIFFAREA":
+                    pin.diffusion.append((float(match.group(2)), match.group(3)))
+                elif model == "OXIDE1":
+                    pin.gate.append((float(match.group(2)), match.group(3)))
+            elif words[0] == "END" and len(words) == 2:
+                if pin is not None and macro.get(words[1]) is pin:
+                    pin = None
+                elif pin is None and macro is not None and cells.get(words[1]) is macro:
+                    macro = None
+    return cells
+
+
+def kit_cells(kit, masters, failures):
+    """The kit's standard cells, and the macro LEF of each master that they lack."""
+    cell_lef = os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+    if not os.path.isfile(cell_lef):
+        failures.append(("input", "the kit's cell LEF %s does not exist (PDK_ROOT)" % cell_lef))
+        return None
+    cells = read_kit_cells(cell_lef, failures)
+    for master in sorted(set(masters) - set(cells)):
+        macro_lef = os.path.join(kit, "sg13g2_sram", "lef", master + ".lef")
+        if os.path.isfile(macro_lef):
+            cells.update(read_kit_cells(macro_lef, failures))
+    return cells
 
 
 # CHECKS
@@ -294,6 +418,82 @@ def check_pins(lef_pins, def_pins, die):
             failures.append("%s is on the %s edge in the LEF, %s in the DEF" % (
                 name, "/".join(sorted(lef_sides)) or "no", "/".join(sorted(def_sides))))
     return failures, "%d pins with the DEF's names, directions, layers, shapes and edges" % len(def_pins)
+
+
+def area_text(value):
+    return ("%.6f" % value).rstrip("0").rstrip(".")
+
+
+def expected_areas(net, masters, nets, cells):
+    """The gate and diffusion areas on a net, each with the cell pins that give it."""
+    found = {kind: [0.0, []] for kind in ANTENNA_KINDS}
+    problems = []
+    for instance, name in nets[net]:
+        if instance == "PIN":
+            continue
+        master = masters.get(instance)
+        kit_pin = cells.get(master, {}).get(name)
+        if kit_pin is None:
+            problems.append("%s %s (%s) is not in the kit's LEF" % (instance, name, master or "no component"))
+            continue
+        if kit_pin.models - {"OXIDE1"}:
+            problems.append("%s %s (%s) has a gate on %s, which the check does not add up" % (
+                instance, name, master, ", ".join(sorted(kit_pin.models - {"OXIDE1"}))))
+        for kind in ANTENNA_KINDS:
+            area = kit_pin.area(kind)
+            if area > 0:
+                found[kind][0] += area
+                found[kind][1].append("%s %s" % (instance, name))
+    return found, problems
+
+
+# A pin whose gate or diffusion area is zero still needs the value that its direction calls for,
+# so that an input that reaches no cell reads 0 and is not taken for a missing figure.
+def check_antennas(lef_pins, def_pins, masters, nets, cells):
+    if cells is None:
+        return ["no pin checked without the kit's cell LEF"], "antenna areas against the kit's cell LEF"
+    failures = []
+    checked = 0
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        lef, design = lef_pins[name], def_pins[name]
+        if design.use in SUPPLY_USES.values():
+            continue
+        checked += 1
+        if design.net not in nets:
+            failures.append("%s: its net %s is not in the DEF's NETS" % (name, design.net))
+            continue
+        if len(design.layers()) != 1:
+            failures.append("%s is on %s in the DEF, and its areas need one layer" % (name, ", ".join(design.layers())))
+            continue
+        layer = design.layers()[0]
+        found, problems = expected_areas(design.net, masters, nets, cells)
+        failures.extend("%s: %s" % (name, problem) for problem in problems)
+        for model in lef.models:
+            if model != "OXIDE1":
+                failures.append("%s has ANTENNAMODEL %s in the LEF, expected OXIDE1" % (name, model))
+        for kind in ANTENNA_KINDS:
+            expected, sources = found[kind]
+            source = ", ".join(sources) if len(sources) <= 3 else "%d cell pins" % len(sources)
+            source = source or "no cell pin on net %s" % design.net
+            required = expected > 0 or kind in DIRECTION_AREAS.get(design.direction, ())
+            values = lef.antenna.get(kind, [])
+            if not values:
+                if required:
+                    failures.append("%s has no %s in the LEF, expected %s um2 on %s (%s)" % (
+                        name, kind, area_text(expected), layer, source))
+                continue
+            if len(values) > 1:
+                failures.append("%s has %d %s values in the LEF, expected one on %s" % (name, len(values), kind, layer))
+                continue
+            value, value_layer = values[0]
+            if abs(float(value) - expected) > AREA_TOLERANCE_UM2:
+                failures.append("%s %s %s um2 in the LEF, expected %s um2 (%s)" % (
+                    name, kind, value, area_text(expected), source))
+            if value_layer != layer:
+                failures.append("%s %s on %s in the LEF, expected %s, the pin's layer" % (
+                    name, kind, value_layer, layer))
+    summary = "%d signal pins carry the gate and diffusion areas on their nets, within %g um2 on the pin layer"
+    return failures, summary % (checked, AREA_TOLERANCE_UM2)
 
 
 def check_supplies(lef_pins, die):
@@ -352,9 +552,11 @@ def covered_pins(lef_pins, obstructions):
 
 def main():
     parser = argparse.ArgumentParser(description="The abstract LEF of the block against the final DEF: pins, "
-                                     "supply taps and obstructions.")
+                                     "antenna areas, supply taps and obstructions.")
     parser.add_argument("lef", help="abstract LEF (vcap.lef)")
     parser.add_argument("def_file", metavar="def", help="final DEF")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref"),
+                        help="the kit's libs.ref folder with the cell and SRAM LEFs (default: under PDK_ROOT)")
     arguments = parser.parse_args()
 
     failures = []
@@ -363,10 +565,12 @@ def main():
             failures.append(("input", "%s does not exist" % path))
     if not failures:
         size, lef_pins, obstructions = read_lef(arguments.lef, failures)
-        die, def_pins = read_def(arguments.def_file, failures)
+        die, def_pins, masters, nets = read_def(arguments.def_file, failures)
+        cells = kit_cells(arguments.kit, masters, failures)
         if size is not None and die is not None and lef_pins and def_pins:
             for group, check in (("size", lambda: check_size(size, die)),
                                  ("pins", lambda: check_pins(lef_pins, def_pins, die)),
+                                 ("antenna", lambda: check_antennas(lef_pins, def_pins, masters, nets, cells)),
                                  ("supplies", lambda: check_supplies(lef_pins, die)),
                                  ("obstructions", lambda: check_obstructions(obstructions, die))):
                 found, summary = check()

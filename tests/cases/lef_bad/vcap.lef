@@ -20,6 +20,8 @@ MACRO vcap
   PIN axi_awready
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
     PORT
       LAYER Metal2 ;
         RECT  2263.36 1058.3 2264.16 1058.5 ;
@@ -28,6 +30,7 @@ MACRO vcap
   PIN irq[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT  1419.26 1624.6 1419.46 1625.4 ;
