@@ -23,7 +23,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODES := func shift mbist
 SETTINGS := flow/settings.tcl flow/corner_rc.tcl constraints/vcap_func.sdc constraints/vcap_common.sdc
 
-.PHONY: all synth floorplan scan pdn place cts cts_repair groute route eco final gds handoff signoff check-correlation check-tree check-tree-placed check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts cts_repair groute route eco final gds handoff signoff check-correlation check-tree check-tree-placed clock-power check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
 all: cts
 
 # STAGE STAMPS
@@ -196,12 +196,16 @@ check-tree: $(BUILD)/$(TREE_STAGE).odb $(BUILD)/$(TREE_STAGE).spef
 	done
 	python3 scripts/check_tree.py $(BUILD)/reports/tree_slow.csv $(BUILD)/reports/tree_fast.csv
 
-# The same check on placement estimates, to judge a tree before routing.
+# The same check on estimates, to judge a tree before routing: TREE_ESTIMATE=global_routing
+# on the global route's database.
+TREE_ESTIMATE ?= placement
+
 check-tree-placed: $(BUILD)/$(TREE_STAGE).odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports/$(TREE_STAGE)
 	@for corner in slow fast; do \
 	  echo "tree $$corner: $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log"; \
-	  TREE_STAGE=$(TREE_STAGE) TREE_CORNER=$$corner TREE_CSV=$(BUILD)/reports/$(TREE_STAGE)/tree_$$corner.csv \
+	  TREE_STAGE=$(TREE_STAGE) TREE_CORNER=$$corner TREE_ESTIMATE=$(TREE_ESTIMATE) \
+	    TREE_CSV=$(BUILD)/reports/$(TREE_STAGE)/tree_$$corner.csv \
 	    $(OPENROAD) flow/tree_arrivals.tcl \
 	    > $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/tree_$(TREE_STAGE)_$$corner.log; exit 1; }; \
 	done
@@ -409,6 +413,26 @@ $(HANDOFF)/vcap_%.lib: export HANDOFF_VIEW = lib
 $(HANDOFF)/vcap_%.lib: export HANDOFF_CORNER = $*
 $(HANDOFF)/vcap_%.lib: $(BUILD)/handoff.sha256 $(HANDOFF)/vcap_%.spef
 	$(call openroad_stage,handoff_lib_$*,handoff)
+
+# CLOCK POWER
+# Clock power by tree level, role and master, the registers' clock-pin power and the clock gates'
+# duty, from the activity of make power. POWER_STAGE=5_cts POWER_SPEF= judges a placed tree.
+CLOCK_POWER_WORKLOADS ?= virus sustained mbist mbist_buffer
+
+clock-power: $(BUILD)/$(POWER_STAGE).odb $(POWER_SPEF)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@for workload in $(CLOCK_POWER_WORKLOADS); do \
+	  test -f $(BUILD)/power/$$workload.saif || { echo "clock-power: $(BUILD)/power/$$workload.saif is missing, run make power first"; exit 1; }; \
+	  case $$workload in mbist*) sdc=constraints/vcap_mbist.sdc ;; *) sdc=constraints/vcap_func.sdc ;; esac; \
+	  log=$(BUILD)/logs/clock_power_$(POWER_STAGE)_$$workload.log; echo "clock-power: $$log"; \
+	  CLOCK_POWER_DATABASE=$(BUILD)/$(POWER_STAGE).odb CLOCK_POWER_SAIF=$(BUILD)/power/$$workload.saif \
+	    CLOCK_POWER_SDC=$$sdc CLOCK_POWER_OUT=$(BUILD)/clock_power/$(POWER_STAGE)/$$workload \
+	    $(if $(POWER_SPEF),CLOCK_POWER_SPEF=$(POWER_SPEF)) \
+	    $(OPENROAD) flow/clock_power.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	python3 scripts/clock_power.py --detail virus --detail sustained \
+	  $(addprefix $(BUILD)/clock_power/$(POWER_STAGE)/,$(CLOCK_POWER_WORKLOADS)) > $(BUILD)/reports/clock_power_$(POWER_STAGE).rst
+	@cat $(BUILD)/reports/clock_power_$(POWER_STAGE).rst
 
 # OWN CHECKS ON THE FINAL LAYOUT
 check-scan: $(BUILD)/final.odb

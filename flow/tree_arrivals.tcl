@@ -33,14 +33,18 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_db $build/$stage.odb
 
 # PARASITICS
-# Routed, the corner's own SPEF is read. Placed, the platform's estimates are scaled by the
-# corner's capacitance factor, as the flow does.
+# Routed, the corner's own SPEF is read. Before that, the platform's estimates from placement or
+# from the global route's guides are scaled by the corner's capacitance factor, as the flow does.
 if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
   read_spef $::env(TREE_SPEF)
 } else {
+  set estimate [expr {[info exists ::env(TREE_ESTIMATE)] ? $::env(TREE_ESTIMATE) : "placement"}]
+  if {$estimate ni {placement global_routing}} {
+    error "TREE_ESTIMATE is $estimate, not placement or global_routing"
+  }
   source flow/corner_rc.tcl
   set_corner_rc [list "" [dict get $corner_cap_scale $corner]]
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
 }
 
 # PROPAGATED CLOCKS

@@ -253,10 +253,12 @@ estimates and 0.07 to 0.24 ns early after routing.
 
 Skew rose from 0.432 ns on placement estimates to 0.558 ns after routing in
 run8 and 0.567 ns in run10, inside the 0.6 ns target by 33 ps. The earliest
-sinks are the packer 1 registers beside the root in the south-east, the
-latest the capture unit 9 at the south-west corner. The tree builder does
-not balance that distance further, and the margin is the weakest figure of
-the tree.
+sinks are the packer 1 registers in the south-east, the latest the capture
+unit 9 at the south-west corner, both far from the root at the centre of
+the south edge. The tree builder does not balance that distance further,
+and the margin is the weakest figure of the tree. (An earlier version of
+this record placed the root in the south-east. The root buffer has stood
+beside the core_clk pin at the centre of the south edge in every run.)
 
 Antennas, DRC and LVS
 ---------------------
