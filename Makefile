@@ -23,7 +23,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODES := func shift mbist
 SETTINGS := flow/settings.tcl flow/corner_rc.tcl constraints/vcap_func.sdc constraints/vcap_common.sdc
 
-.PHONY: all synth floorplan scan pdn place cts cts_repair groute route eco final gds handoff signoff check-correlation check-tree check-tree-placed clock-power check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts cts_repair balance groute route eco final gds handoff signoff check-correlation check-tree check-tree-placed clock-power check-scan check-final-floorplan check-final-tm2 power ir ci-place model bench early check-floorplan check-bad-cases xcheck ci clean FORCE
 all: cts
 
 # STAGE STAMPS
@@ -112,7 +112,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.sha256
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_tree.tcl $(SETTINGS) $(BUILD)/4_place.odb,TREE=$(TREE))
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/clock_timing.tcl $(SETTINGS) $(BUILD)/4_place.odb,TREE=$(TREE))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 	$(call openroad_stage,5_cts,cts)
@@ -127,11 +127,20 @@ $(BUILD)/5_1_repair.sha256: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/5_1_repair.odb: $(BUILD)/5_1_repair.sha256
 	$(call openroad_stage,5_1_repair,cts_repair)
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+balance: $(BUILD)/5_2_balance.odb
+
+$(BUILD)/5_2_balance.sha256: $(BUILD)/5_1_repair.odb FORCE
+	$(call stamp,flow/clock_balance.tcl flow/clock_timing.tcl $(SETTINGS) $(BUILD)/5_1_repair.odb)
+
+$(BUILD)/5_2_balance.odb: $(BUILD)/5_2_balance.sha256
+	$(call openroad_stage,5_2_balance,clock_balance)
+
 # GLOBAL ROUTE AND ANTENNA REPAIR
 groute: $(BUILD)/6_groute.odb
 
-$(BUILD)/6_groute.sha256: $(BUILD)/5_1_repair.odb FORCE
-	$(call stamp,flow/groute.tcl flow/rebuffer_chains.tcl $(SETTINGS) $(BUILD)/5_1_repair.odb)
+$(BUILD)/6_groute.sha256: $(BUILD)/5_2_balance.odb FORCE
+	$(call stamp,flow/groute.tcl flow/rebuffer_chains.tcl $(SETTINGS) $(BUILD)/5_2_balance.odb)
 
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sha256
 	$(call openroad_stage,6_groute,groute)

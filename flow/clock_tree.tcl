@@ -71,10 +71,6 @@ proc tree_buffer {name master x y} {
   return $inst
 }
 
-proc output_net {inst} {
-  return [[$inst findITerm X] getNet]
-}
-
 proc drive {driver load_inst load_pin} {
   set iterm [$load_inst findITerm $load_pin]
   if {[$iterm getNet] ne "NULL"} {
@@ -299,14 +295,16 @@ proc region_of {x y} {
   set row [expr {min($::tree_rows - 1, max(0, int(($y - $::core_y0) / $::region_height)))}]
   return [list $column $row]
 }
-proc tap_at {column row} {
+proc nearest_tap {x y} {
+  set best ""
   foreach tap $::taps {
-    lassign $tap x y inst
-    if {[region_of $x $y] eq [list $column $row]} {
-      return $inst
+    lassign $tap tap_x tap_y inst
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
     }
   }
-  error "no tap for region $column $row"
+  return [lindex $best 1]
 }
 
 set region_sinks {}
@@ -353,13 +351,14 @@ foreach gate_clock $gates {
     local_tree clkbuf_g$gate_index $gated [expr {$leaves > $fanout_limit ? 2 : 1}] [output_net $gate_buffer]
   }
   $gate_clock disconnect
-  $gate_clock connect [output_net [tap_at {*}[region_of $x $y]]]
+  $gate_clock connect [output_net [nearest_tap $x $y]]
   incr gate_index
 }
 
 # Taps of regions without registers are taken out again, and so are feeders that no gate takes
 # once the gates have their places.
 set removed 0
+set kept {}
 foreach tap $taps {
   set inst [lindex $tap 2]
   if {[fanout [output_net $inst]] == 0} {
@@ -367,8 +366,11 @@ foreach tap $taps {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     incr removed
+  } else {
+    lappend kept $tap
   }
 }
+set taps $kept
 puts "removed $removed empty taps"
 
 # PCLK TREE
@@ -390,11 +392,10 @@ set pclk_root [tree_buffer clkroot_pclk $mid_master [expr {([$pin_box xMin] + [$
 local_tree clkbuf_pclk $pclk_sinks 2 [output_net $pclk_root]
 puts "pclk: [llength $pclk_sinks] registers"
 
-# GATE TAPS
-# Each gate's branch is timed from its clock pin to its registers, and the gate then hangs on the
-# net of the ungated tree whose arrival, plus that branch, lands nearest the mean of the ungated
-# registers at both corners. Each 100 um of wire to the gate counts as 0.05 ns more. Nets of
-# the leaves are left to the registers.
+# BRANCH TAPS
+# A branch is a clock gate with the tree below it. Each branch is timed from its input to its
+# registers, and hangs on the net of the ungated tree whose arrival, plus that branch, lands
+# nearest the register mean. Nets of the leaves are left to the registers.
 set ::clock_tree_built 1
 setup_timing $func_sdc
 free_test_inputs
@@ -402,42 +403,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# The property query brings arrivals up to date after an edit, which the path iterator alone
-# does not.
-proc pin_arrivals {pin_name} {
-  get_property [get_pins $pin_name] arrival_max_rise
-  return [corner_arrivals [sta::find_pin $pin_name]]
+set branches {}
+foreach gate_clock $gates {
+  dict set branches $gate_clock [list [branch_pins [[[$gate_clock getInst] findITerm GCLK] getNet]] {slow 0.0 fast 0.0}]
 }
 
-proc branch_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
-      lappend pins {*}[branch_pins [output_net $inst]]
-    } else {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $pins
+set all_pins [lmap sink $registers {string cat [[lindex $sink 2] getName] / [lindex $sink 3]}]
+foreach gate_clock $gates {
+  lappend all_pins {*}[lindex [dict get $branches $gate_clock] 0]
 }
-
-proc mean_arrivals {pins} {
-  set sums {slow 0.0 fast 0.0}
-  foreach pin $pins {
-    dict for {corner time} [pin_arrivals $pin] {
-      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
-    }
-  }
-  return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
-}
-
-set ungated_pins [lmap sink $registers {string cat [[lindex $sink 2] getName] / [lindex $sink 3]}]
-set register_mean [mean_arrivals $ungated_pins]
-puts [format "ungated register mean %.3f ns slow, %.3f ns fast" [dict get $register_mean slow] [dict get $register_mean fast]]
 
 set candidates {}
 foreach inst [$block getInsts] {
@@ -447,42 +421,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The arrival that each gate's clock pin needs, so that its registers land on the mean.
-set needs {}
-foreach gate_clock $gates {
-  set gate_name [[$gate_clock getInst] getName]
-  set gate_arrivals [pin_arrivals $gate_name/CLK]
-  set branch_mean [mean_arrivals [branch_pins [[[$gate_clock getInst] findITerm GCLK] getNet]]]
-  dict set needs $gate_clock [dict map {corner mean} $register_mean {
-    expr {$mean - [dict get $branch_mean $corner] + [dict get $gate_arrivals $corner]}
-  }]
+proc input_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The arrival that each branch input needs, so that its sinks land on their target.
+proc branch_needs {} {
+  set mean [mean_arrivals $::all_pins]
+  set needs {}
+  dict for {input branch} $::branches {
+    lassign $branch pins lead
+    set input_arrivals [pin_arrivals [input_name $input]]
+    set branch_mean [mean_arrivals $pins]
+    dict set needs $input [dict map {corner time} $mean {
+      expr {$time - [dict get $lead $corner] - [dict get $branch_mean $corner] + [dict get $input_arrivals $corner]}
+    }]
+  }
+  return $needs
 }
 
 # LOCAL FEEDERS
 # Gates lie in clusters (sixteen coefficient gates in each lane, five context gates, the packers'
-# channel gates). Gates within gate_group_um of each other whose needs differ by less than
-# 0.1 ns share one buf_8 among them, so that only that buffer's input reaches back to a feeder
-# of the H-tree. Each 100 um of wire to a feeder counts as 0.025 ns.
-set gate_group_um 150.0
+# channel gates). Branch inputs within group_um of each other whose needs differ by less than
+# 0.1 ns share one buf_8, so that only that buffer's input reaches back to a feeder of the
+# H-tree.
+set group_um 150.0
+set needs [branch_needs]
 set groups {}
-foreach gate_clock [lsort -command {apply {{a b} {
+foreach input [lsort -command {apply {{a b} {
     expr {[dict get $::needs $a slow] < [dict get $::needs $b slow] ? -1 : 1}
-  }}} $gates] {
-  lassign [sink_of $gate_clock] x y
+  }}} [dict keys $branches]] {
+  lassign [sink_of $input] x y
   set placed 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] group_x group_y members
     set first [lindex $members 0]
     if {[llength $members] < $fanout_limit \
-        && abs($x - $group_x) + abs($y - $group_y) < $gate_group_um * $dbu \
-        && abs([dict get $needs $gate_clock slow] - [dict get $needs $first slow]) < 0.1} {
-      lset groups $index [list $group_x $group_y [concat $members [list $gate_clock]]]
+        && abs($x - $group_x) + abs($y - $group_y) < $group_um * $dbu \
+        && abs([dict get $needs $input slow] - [dict get $needs $first slow]) < 0.1} {
+      lset groups $index [list $group_x $group_y [concat $members [list $input]]]
       set placed 1
       break
     }
   }
   if {!$placed} {
-    lappend groups [list $x $y [list $gate_clock]]
+    lappend groups [list $x $y [list $input]]
   }
 }
 
@@ -491,26 +474,28 @@ set feeders {}
 set index 0
 foreach group $groups {
   lassign $group group_x group_y members
-  set points [lmap member $members {sink_of $member}]
-  lassign [centroid $points] x y
-  set feeder [tree_buffer clkbuf_gatefeed_$index $mid_master $x $y]
+  lassign [centroid [lmap member $members {sink_of $member}]] x y
+  set feeder [tree_buffer clkbuf_branchfeed_$index $mid_master $x $y]
   foreach member $members {
     $member disconnect
     $member connect [output_net $feeder]
   }
-  [$feeder findITerm A] connect [output_net [tap_at {*}[region_of $x $y]]]
+  [$feeder findITerm A] connect [output_net [nearest_tap $x $y]]
   lappend feeders [list $feeder $members]
   incr index
 }
-puts "[llength $gates] gates share [llength $feeders] local feeders"
+puts "[dict size $branches] branches share [llength $feeders] local feeders"
 
-foreach pass {1 2} {
+# Each local feeder joins the candidate net that lands its branches nearest their needs. Each
+# 100 um of wire to a candidate counts as 0.025 ns.
+proc hook_feeders {report} {
   estimate_parasitics -placement
-  foreach entry $feeders {
+  set needs [branch_needs]
+  foreach entry $::feeders {
     lassign $entry feeder members
     set feeder_name [$feeder getName]
     set feeder_in [pin_arrivals $feeder_name/A]
-    set gate_in [mean_arrivals [lmap member $members {string cat [[$member getInst] getName] /CLK}]]
+    set members_in [mean_arrivals [lmap member $members {input_name $member}]]
     set need {slow 0.0 fast 0.0}
     foreach member $members {
       foreach corner {slow fast} {
@@ -520,13 +505,13 @@ foreach pass {1 2} {
     lassign [sink_of [$feeder findITerm A]] feeder_x feeder_y
     set input_net [[$feeder findITerm A] getNet]
     set best ""
-    foreach inst $candidates {
+    foreach inst $::candidates {
       set net [output_net $inst]
-      if {$net ne $input_net && [fanout $net] >= $fanout_limit} {
+      if {$net ne $input_net && [fanout $net] >= $::fanout_limit} {
         continue
       }
       set box [$inst getBBox]
-      set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $feeder_x) + abs([$box yMin] - $feeder_y)) / $dbu}]
+      set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $feeder_x) + abs([$box yMin] - $feeder_y)) / $::dbu}]
       if {$distance > 800} {
         continue
       }
@@ -544,7 +529,7 @@ foreach pass {1 2} {
       set cost 0.0
       foreach corner {slow fast} {
         set landed [expr {[dict get $driver_arrivals $corner] + 0.00025 * $distance \
-          + [dict get $gate_in $corner] - [dict get $feeder_in $corner]}]
+          + [dict get $members_in $corner] - [dict get $feeder_in $corner]}]
         set cost [expr {max($cost, abs($landed - [dict get $need $corner]))}]
       }
       if {$best eq "" || $cost < [lindex $best 0]} {
@@ -557,12 +542,70 @@ foreach pass {1 2} {
     lassign $best cost net distance
     [$feeder findITerm A] disconnect
     [$feeder findITerm A] connect $net
-    if {$pass == 2} {
-      puts [format "%s (%d gates) joins %s, %.0f um away, expected %.3f ns from the need" \
+    if {$report} {
+      puts [format "%s (%d branches) joins %s, %.0f um away, expected %.3f ns from the need" \
         $feeder_name [llength $members] [$net getName] $distance $cost]
     }
   }
 }
+
+hook_feeders 0
+hook_feeders 1
+
+# SIZES BY ARRIVAL
+# The taps, then the leaves, then the local feeders each take the master that brings the
+# registers they drive nearest the register mean at both corners. A larger master must gain
+# 5 ps a step, and a leaf keeps
+# the slew at its registers under leaf_slew_ns at the slow corner (about 0.12 ns at the typical
+# corner). The feeders are hooked again after the taps and leaves, against the mean that sizing
+# leaves. Subtrees of more than 40 registers are timed on every n-th.
+set leaf_slew_ns 0.20
+
+set register_pins {}
+foreach pin $all_pins {
+  dict set register_pins $pin 1
+}
+set no_lead {slow 0.0 fast 0.0}
+set entries {}
+foreach tap $taps {
+  set inst [lindex $tap 2]
+  set pins [lmap pin [branch_pins [output_net $inst]] {expr {[dict exists $register_pins $pin] ? $pin : [continue]}}]
+  lappend entries [list $inst [list [list [sample $pins] $no_lead]]]
+}
+puts "taps sized to [size_by_arrival $entries {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0]"
+
+set entries {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(r|g)[0-9_]+_leaf_[0-9]+$} [$inst getName]]} {
+    lappend entries [list $inst [list [list [branch_pins [output_net $inst]] $no_lead]]]
+  }
+}
+puts "leaves sized to [size_by_arrival $entries {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $leaf_slew_ns]"
+
+hook_feeders 0
+hook_feeders 0
+
+set entries {}
+foreach entry $feeders {
+  lassign $entry feeder members
+  lappend entries [list $feeder [lmap member $members {dict get $branches $member}]]
+}
+puts "local feeders sized to [size_by_arrival $entries {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0]"
+
+
+# Where the branches land against their targets.
+set mean [mean_arrivals $all_pins]
+set worst 0.0
+dict for {input branch} $branches {
+  lassign $branch pins lead
+  set landed [mean_arrivals $pins]
+  foreach corner {slow fast} {
+    set off [expr {[dict get $landed $corner] - [dict get $mean $corner] + [dict get $lead $corner]}]
+    set worst [expr {max($worst, abs($off))}]
+  }
+}
+puts [format "register mean %.3f ns slow, %.3f ns fast; branches land within %.3f ns of their targets" \
+  [dict get $mean slow] [dict get $mean fast] $worst]
 
 set removed 0
 foreach inst [$block getInsts] {
@@ -573,60 +616,7 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-puts "removed $removed feeders without a gate"
-
-# LEAF SIZES
-# Once the gates have their taps, each leaf takes buf_2 or buf_4, whichever brings its registers
-# nearer the register mean at both corners, while their slew stays under leaf_slew_ns at the
-# slow corner.
-set leaf_masters {sg13g2_buf_2 sg13g2_buf_4}
-set leaf_slew_ns 0.22
-estimate_parasitics -placement
-set all_pins {}
-foreach sink $registers {
-  lappend all_pins [[lindex $sink 2] getName]/[lindex $sink 3]
-}
-foreach gate_clock $gates {
-  lappend all_pins {*}[branch_pins [[[$gate_clock getInst] findITerm GCLK] getNet]]
-}
-set register_mean [mean_arrivals $all_pins]
-puts [format "register mean before leaf sizing %.3f ns slow, %.3f ns fast" \
-  [dict get $register_mean slow] [dict get $register_mean fast]]
-
-proc worst_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    set worst [expr {max($worst, [sta::time_sta_ui [get_property [get_pins $pin] slew_max_rise]])}]
-  }
-  return $worst
-}
-
-set resized {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf*_leaf_* [$inst getName]] || [string match clkbuf_pclk* [$inst getName]]} {
-    continue
-  }
-  set name [$inst getName]
-  set pins [branch_pins [output_net $inst]]
-  set best ""
-  foreach master $leaf_masters {
-    replace_cell [get_cells $name] $master
-    set mean [mean_arrivals $pins]
-    set cost 0.0
-    foreach corner {slow fast} {
-      set cost [expr {max($cost, abs([dict get $mean $corner] - [dict get $register_mean $corner]))}]
-    }
-    if {[worst_slew $pins] > $leaf_slew_ns} {
-      set cost [expr {$cost + 1.0}]
-    }
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $master]
-    }
-  }
-  replace_cell [get_cells $name] [lindex $best 1]
-  dict incr resized [lindex $best 1]
-}
-puts "leaf masters after sizing: $resized"
+puts "removed $removed feeders without a branch"
 
 # FANOUT
 foreach net [$block getNets] {

@@ -46,6 +46,10 @@ $root setPlacementStatus FIRM
 puts [format "root buffer at %.2f %.2f um" [expr {double($root_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
 
 # CLOCK NET QUERIES
+set clock_estimate placement
+set clock_corners {slow fast}
+source flow/clock_timing.tcl
+
 proc clock_pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -66,23 +70,6 @@ proc fanout {net} {
   return $count
 }
 
-# The late rising core_clk arrival at a pin, for each corner.
-proc corner_arrivals {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner]} {
-      continue
-    }
-    set time [sta::time_sta_ui [$path arrival]]
-    if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
-      dict set found $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
 
 # A net belongs to the ungated tree when buffers alone lead back to the root buffer.
 proc ungated {net} {
@@ -162,7 +149,9 @@ if {$tree eq "designed"} {
 # The target sits early in the window because routing moves the macro pins 0.07 to 0.20 ns later
 # against the registers: in run8, aimed at 0.15 ns, three ended after the mean. The leaf
 # buffers' input nets near the FIFOs all arrive later than that, so the buffers of every level
-# are candidates.
+# are candidates. On the designed tree the targets are 0.18 ns (slow) and 0.16 ns (fast): in
+# run13, aimed at 0.25 and 0.12 ns, routing left the pins 0.05 to 0.28 ns early at the slow
+# corner but two of them after the mean at the fast one.
 set ::clock_tree_built 1
 setup_timing $func_sdc
 free_test_inputs
@@ -185,7 +174,9 @@ set means {}
 dict for {corner sum} $sums {
   dict set means $corner [expr {$sum / $count}]
 }
-set targets [dict create slow [expr {[dict get $means slow] - 0.25}] fast [expr {[dict get $means fast] - 0.12}]]
+set leads [expr {$tree eq "designed" ? {slow 0.18 fast 0.16} : {slow 0.25 fast 0.12}}]
+set targets [dict create slow [expr {[dict get $means slow] - [dict get $leads slow]}] \
+  fast [expr {[dict get $means fast] - [dict get $leads fast]}]]
 puts [format "register mean %.3f ns slow, %.3f ns fast over %d clock pins" \
   [dict get $means slow] [dict get $means fast] $count]
 

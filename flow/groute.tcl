@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-load_stage 5_1_repair
+load_stage 5_2_balance
 set block [ord::get_db_block]
 
 # REBUFFER CHAINS
