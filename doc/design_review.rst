@@ -329,3 +329,106 @@ nothing more, so the cases were also checked against the interface.
    * - two ``LINE_STRIDE`` writes back to back, then a read
      - Each write raises its strobe for one cycle, and the read returns the
        second value (0x0B80).
+
+Designed clock tree
+-------------------
+
+The scripted clock tree (``TREE=designed``, ``flow/clock_tree.tcl`` and the
+SRAM step of ``flow/cts.tcl``) was read against the specification (Timing
+budgets, Clocks, resets and modes, Clock tree) and the constraints of the
+three modes by a reviewer who had no part in it. Cases were timed by hand on
+the placed database of the tree and on release 1.0's placed and final
+databases, which share its placement. Those timings are not kept.
+
+We found no fault in the following areas:
+
+- fanout, where no clock net drives more than eight pins,
+- the port registers,
+- the shift and mbist modes, which see the same tree because the gates'
+  clock arc is unconditional and ``test_mode`` reaches only their test
+  enable,
+- the setup of the gate enables, which improved on release 1.0 at every gate,
+- the order of the script.
+
+Four findings were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - CT-1
+     - serious
+     - The slew bound of the leaf sizing never acts. ``worst_slew``
+       (``flow/clock_tree.tcl``, line 599) passes the slew through
+       ``sta::time_sta_ui``, although the timer already gives it in ns. A
+       slew of 0.282 ns therefore reads as 2.8e8, and both masters take the
+       same penalty at line 620. Of 1,601 leaves, 1,235 became buf_2, full
+       leaves of eight sinks among them. On the placed tree 64 buf_2 leaves
+       drive 500 register clock pins above the intended 0.22 ns at slow.
+       The worst is 0.282 ns under ``clkbuf_g64_leaf_4``, which would give
+       0.157 ns as a buf_4. At the typical corner 148 register clock pins
+       under 19 buf_2 leaves of gate branches exceed the 150 ps of
+       sign-off, by up to 21 ps. On release 1.0's leaf nets, routing changed
+       such slews by a median factor of 0.95, so they stay above the limit.
+     - Fixed in 38c8cdf. ``worst_slew`` reads the slew in ns, the bound is
+       0.20 ns at slow, and the stage stops when a leaf keeps a larger slew.
+       Run13, built before the fix, failed sign-off's clock slew at
+       175.67 ps on 175 register pins. We added no own slew check, since
+       sign-off measures the clock-pin slew at typical on the final layout.
+     - sign-off's clocks check on run14
+   * - CT-2
+     - serious
+     - An SRAM clock pin is judged by the arrival on its net before it is
+       connected (``flow/cts.tcl``, lines 205 to 233). All twelve pins
+       joined outputs of buf_4 region middle buffers. ``u_fifo_5`` joined
+       ``clkbuf_r3_5_mid_0_net``, 257 um away, at 1.950 ns slow and
+       0.971 ns fast, and ``u_fifo_3`` joined the same net. The two pins
+       and their wire made the net 0.09 ns later. ``u_fifo_5`` now leads
+       the register mean by 0.164 ns at slow but only 0.042 ns at fast, and
+       ``u_fifo_3`` leads by 0.054 ns at fast. Routing moved release 1.0's
+       macro pins 0.01 to 0.07 ns later against the mean at fast. With the
+       shift that it saw there, ``u_fifo_3`` would end 0.017 ns after the
+       mean, which the tree check fails.
+     - Partly fixed in 38c8cdf. Run13 ended with two pins 0.002 and
+       0.012 ns after the mean at fast. The targets are now 0.18 ns (slow)
+       and 0.16 ns (fast). Two other fixes were tried and dropped (runs
+       record, Clock-tree power): a buffer at each pin hung through the
+       gates' feeders led by only 0.08 ns at fast, and one hung on the
+       region's tap led by up to 0.41 ns at slow. A pin still loads the net
+       it joins.
+     - ``make check-tree`` on run14 at both corners
+   * - CT-3
+     - minor
+     - Gated branches do not land where the script expects. Lane 1's five
+       context front gates share ``clkbuf_gatefeed_4``, which the log
+       expects to land 0.046 ns from its need. Their registers sit 0.119 to
+       0.150 ns after the register mean at slow and 0.077 to 0.089 ns at
+       fast, and they are the latest sinks of the tree (2.429 ns). The needs
+       are taken against the ungated mean of 2.255 ns, and leaf sizing then
+       brings the mean to 2.221 ns. No feeder is timed again after the
+       second pass, although three of them ended on one buf_8
+       (``clkbuf_feed2_2``, with 171, 565 and 750 um of wire). Without these
+       branches the skew at slow would be 0.451 ns rather than 0.469 ns.
+     - Fixed in 38c8cdf. The feeders are hooked again after the taps and
+       leaves are sized, against the mean that sizing leaves, and the log
+       gives where the branches land. The stage ``5_2_balance`` sizes the
+       taps, leaves and local feeders again on a global route.
+     - The tree stage's log of landed branch means, and the skew of
+       ``make check-tree-placed``
+   * - CT-4
+     - minor
+     - The specification (Clock tree) still describes the tree builder's
+       tree, with buf_8 leaves, a branch rebuffered every 200 um and 50 mW
+       of clock power. The flow now builds the designed tree by default,
+       and the SRAM targets of 0.25 and 0.12 ns rest on routing shifts that
+       were measured on the old tree. The comment at line 396 of
+       ``flow/clock_tree.tcl`` counts 0.05 ns for each 100 um of wire,
+       but the code at line 546 counts 0.025 ns.
+     - Fixed. The specification (Clock tree) describes the designed tree,
+       and the comment now counts 0.025 ns for each 100 um.
+     - reading of the specification change

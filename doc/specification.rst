@@ -1261,43 +1261,60 @@ Clock tree
 ----------
 
 The core_clk root is a ``sg13g2_buf_16`` beside the pin at the centre of
-the south edge, so the pin drives almost no wire. The tree is built by the
-flow's tree builder with these settings of ours:
+the south edge, so the pin drives almost no wire. ``flow/clock_tree.tcl``
+builds the tree from there (``TREE=designed``, the default):
 
-- leaf clusters of at most eight sinks, the fanout limit of the kit's
-  Liberty, each driven by a ``sg13g2_buf_8``,
-- each branch rebuffered every 200 um,
-- after the tree, ``sg13g2_buf_16`` kept only where a buffer drives more
-  than two loads of which some are buffers (the trunk and the wide
-  branches), and ``sg13g2_buf_8`` everywhere else,
-- the twelve SRAM clock pins taken off the net before the tree is built and
-  each hung afterwards on the input net of a buffer of the ungated tree
-  within 300 um, the one whose arrival on placement estimates lies nearest
-  0.25 ns before the register mean at the slow corner and 0.12 ns at the
-  fast one. Routing moves the pins 0.07 to 0.20 ns later against the
-  registers, so they end inside the 0.3 ns they may lead.
+- a trunk of one ``sg13g2_buf_16`` repeater north to the centre of the core,
+- an H-tree of ``sg13g2_buf_16`` in six levels, split across x first, to
+  the centres of an 8 x 8 grid of regions (281 x 200 um), so that every
+  tap lies the same wire length from the centre,
+- in each region a tap that drives middle buffers, each taking at most
+  seven leaves, and leaves of at most eight registers within 200 um
+  (width plus height of their box), cut evenly by bisection,
+- each clock gate driving its own leaves through one buffer beside it, with
+  a middle level where it has more than eight leaves,
+- no dummy loads.
 
-A tree of ``sg13g2_buf_16`` on every level held the targets in the first
-full pass (run7x) but drew 73 mW of the 133.5 mW that sign-off gave the
-virus run. The sized tree draws 50 mW of 118.7 mW in run10, with 505
-``sg13g2_buf_16`` and 2,069 ``sg13g2_buf_8`` against 2,625 and 80. Leaves of
-``sg13g2_buf_4`` saved about a tenth more on placement estimates but their
-delay followed each cluster's load and took the skew to 0.50 ns before
-routing, against 0.37 ns with ``sg13g2_buf_8`` (the run record, Closure:
-run8 to run10).
+Each gate's branch is timed once the tree stands. Gates within 150 um of
+each other that need the same arrival share a local ``sg13g2_buf_8``,
+which hangs on the output of one of the feeder buffers beside the H-tree's
+nodes on levels one to five, or of a tap or middle buffer, whichever lands
+the gated registers nearest the register mean at both corners. The taps,
+leaves and local feeders then take the master, ``sg13g2_buf_2`` to
+``sg13g2_buf_16``, that brings their registers nearest the mean, and the
+feeders are hooked again. A leaf keeps the slew at its registers under
+0.20 ns at the slow corner. The SRAM clock pins are hung as in release 1.0,
+on the input net of a tree buffer within 300 um, with targets of 0.18 ns
+(slow) and 0.16 ns (fast) before the register mean.
+
+Placement estimates miss the detours of clock wires around the FIFO macros,
+which block both vertical layers, and those detours put the FIFO array's
+registers up to 0.2 ns later. The stage ``5_2_balance``
+(``flow/clock_balance.tcl``) therefore routes the design globally in a
+session of the slow corner alone and sizes the taps, leaves and local
+feeders again on the routes' parasitics, before any hold repair. With two
+corners loaded, OpenSTA mixes their latencies at the registers.
+
+The tree builder's tree of release 1.0 stays available as ``TREE=builder``:
+leaves of ``sg13g2_buf_8``, branches rebuffered every 200 um,
+``sg13g2_buf_16`` kept only on the trunk and the wide branches, and the
+SRAM pins hung on the input nets of tree buffers. It drew 50 mW of the
+118.7 mW that sign-off gave the virus run in run10.
 
 The farthest sinks are the synchronizers of channel 0 at the north end of
-the west strip, about 2.6 mm of path from the root. Insertion delay, at most
-3.0 ns, is the figure that binds the clock plan. Every buffer moved out of a
-hot spot lengthens a path under that cap, and the tree is rebuilt and checked
-after each such move. ``flow/tree_arrivals.tcl`` and ``scripts/check_tree.py``
+the west strip, about 2.6 mm of path from the root. Every tap of the H-tree
+lies the same wire length from the root, so the insertion delay is set by
+the eleven stages from the root to a register rather than by that distance.
+Every buffer moved out of a hot spot lengthens a path under the 3.0 ns cap,
+and the tree is rebuilt and checked after each such move. ``flow/tree_arrivals.tcl`` and ``scripts/check_tree.py``
 read every core_clk and pclk sink at each corner, in sessions of one corner,
 and fail above 3.0 ns of insertion, 0.6 ns of skew, a macro clock pin later
 than the register mean or more than 0.3 ns before it, or a port register more
 than 0.25 ns from the port registers' mean.
 
-The pclk tree starts at its pin on the north edge and serves only the
-bridge's flops, which sit near the pin.
+The pclk tree serves only the bridge's flops, which sit near the pin on
+the north edge. A ``sg13g2_buf_8`` beside the pin drives a middle level and
+the leaves.
 
 Sign-off holds clock-pin slew to 150 ps at the typical corner. The clock
 gates (``sg13g2_slgcp_1`` through ``vcap_clkgate``) stay where the RTL
