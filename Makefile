@@ -8,7 +8,7 @@ DESIGN := vcap
 BUILD ?= build/$(DESIGN)
 TAPS ?=
 ABC_MODE ?= map
-TREE ?= designed
+TREE ?= builder
 export BUILD TAPS ABC_MODE TREE
 
 # OpenROAD runs on a fixed number of threads pinned to as many cores, so that a stage repeats

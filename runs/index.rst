@@ -135,3 +135,12 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - main deck 0, router 0, antenna 0
      - 78,149 without fill / 63.87 % final, GDS identical to run10's
      - release.rst
+   * - run13
+     - 1338017, flow of 7bd4367 (designed clock tree, first version)
+     - make signoff from a clean clone; SIGNOFF FAIL on clocks (clock-pin slew 175.67 ps at typical on 175 pins), own tree check failing (two SRAM pins after the mean at fast), every other check passing
+     - sign-off +0.183 / 0 (slow)
+     - +0.060 at sign-off (fast), 1,409 hold buffers
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 76,505 without fill / 62.29 % final
+     - clock_power.rst
