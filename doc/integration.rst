@@ -147,7 +147,8 @@ from any clock. ``test_mode`` and ``scan_en`` are static in functional use
 and held low.
 
 The abstract LEF gives each signal pin its antenna areas on the pin's
-layer. OpenROAD's abstract writer leaves them out, so the hand-off adds them
+layer (in views written after run12; release 1.0's LEF has none).
+OpenROAD's abstract writer leaves them out, so the hand-off adds them
 from the final database, with each cell pin's figures from the kit's cell
 views (``scripts/lef_antenna.py``). An input carries the gate area of the
 cell pins on its net, and an output the diffusion area of its driver. An

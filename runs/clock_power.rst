@@ -136,18 +136,85 @@ the registers (0.10 ns early at slow on a trial's routes), which is why the
 balance has a session of its own. The SRAM pins aim 0.18 ns (slow) and
 0.16 ns (fast) before the mean.
 
-Figures of each design (own tree check; clock power from
-``make clock-power`` on placement estimates, sign-off's on the final
-database):
+Figures of each design (own tree check, each corner alone; clock power from
+``make clock-power`` on placement estimates and from sign-off on the final
+database). Design C's placement figures come from a trial of the same
+commit whose global route equals run14's to the last digit.
 
-==========================  ===========  ===========  ==============  ==============  ==============  ==============
-figure                      release 1.0  A (run13)    B (trial, GR)   C (trial)       C (run14)       target
-==========================  ===========  ===========  ==============  ==============  ==============  ==============
-skew slow, placement (ns)   0.578        0.469        0.470           0.505           RUN14_SKP       0.6
-skew fast, placement (ns)   0.306        0.233        0.205           0.243           RUN14_SKPF      0.6
-skew slow, global route     0.556        0.546        0.667           0.466           RUN14_SKG       0.6
-skew fast, global route     0.260        0.234        0.232           0.190           RUN14_SKGF      0.6
-SRAM pins slow, GR (ns)     -0.27/-0.08  -0.31/-0.03  -0.35/+0.14     -0.31/-0.18     RUN14_MG        -0.3/0
-SRAM pins fast, GR (ns)     -0.13/-0.01  -0.11/+0.05  -0.12/+0.07     -0.11/-0.03     RUN14_MGF       -0.3/0
-clock power, placed (mW)    50.9         26.4         26.3            -               RUN14_CPP       30
-==========================  ===========  ===========  ==============  ==============  ==============  ==============
+=============================  ===========  ============  ===========  ============  ======
+figure                         run12 (1.0)  A (run13)     B (trial)    C (run14)     target
+=============================  ===========  ============  ===========  ============  ======
+skew slow / fast, placed (ns)  0.578/0.306  0.469/0.233   0.470/0.205  0.505/0.243   0.6
+skew slow / fast, GR (ns)      0.556/0.260  0.546/0.234   0.667/0.232  0.466/0.190   0.6
+skew slow / fast, final (ns)   0.567/0.245  0.503/0.223   \-           0.495/0.213   0.6
+SRAM pins slow, GR (ns)        -0.27/-0.08  -0.31/-0.03   -0.35/+0.14  -0.31/-0.18   -0.3/0
+SRAM pins fast, GR (ns)        -0.13/-0.01  -0.11/+0.05   -0.12/+0.07  -0.11/-0.03   -0.3/0
+SRAM pins slow, final (ns)     -0.24/-0.07  -0.28/-0.05   \-           -0.28/-0.07   -0.3/0
+SRAM pins fast, final (ns)     -0.11/-0.02  -0.11/+0.012  \-           -0.11/+0.001  -0.3/0
+clock power, placed (mW)       50.9         26.4          26.3         \-            30
+clock power, sign-off (mW)     50.2         26.3          \-           26.1          30
+=============================  ===========  ============  ===========  ============  ======
+
+The global routes move the SRAM pins by up to 0.11 ns against the
+registers on their way to the final layout (``u_fifo_0`` in run14 went
+from 0.308 ns early to 0.197 ns), more than the registers move, since
+a pin's net runs up to 300 um from the buffer that drives it.
+
+Run14 against release 1.0
+-------------------------
+
+Both are one ``make signoff`` from a clean clone on eight threads: run12
+at 748b483 (release 1.0) and run14 at 38c8cdf with ``TREE=designed``.
+Sign-off figures are at the typical corner for power and extracted.
+
+========================================  ===============================  ===============================
+figure                                    release 1.0 (run12)              designed tree (run14)
+========================================  ===============================  ===============================
+clock cells by master                     556 buf_16 (51 delaybuf), 2,069  88 buf_16, 191 buf_8, 601 buf_4,
+                                          buf_8, 674 inverters             1,199 buf_2
+clock buffer and inverter area            78,475 um2                       28,098 um2
+clock tree power, virus (sign-off)        50.2 mW                          26.1 mW
+total power, virus (sign-off)             118.7 mW                         93.7 mW
+clock tree, own runs: virus / sustained   50.95 / 31.85 mW                 26.56 / 14.13 mW
+clock tree, own runs: BIST                30.86 mW                         13.52 mW
+total power, own runs: virus              120.3 mW                         95.0 mW
+total power, own runs: sustained          83.6 mW                          65.2 mW
+BIST, FIFO pair / burst buffer            75.7 / 73.8 mW                   57.7 / 55.8 mW
+insertion slow (ns)                       1.992 to 2.560                   1.789 to 2.284
+insertion fast (ns)                       0.850 to 1.094                   0.769 to 0.982
+skew slow / fast (ns)                     0.567 / 0.245                    0.495 / 0.213
+SRAM pins against the mean, slow (ns)     -0.240 to -0.065                 -0.284 to -0.066
+SRAM pins against the mean, fast (ns)     -0.109 to -0.019                 -0.111 to +0.001 (miss)
+port registers, mean slow / fast (ns)     2.306 / 0.974                    2.040 / 0.860
+port registers, worst from mean           0.108 / 0.045 ns                 0.096 / 0.052 ns
+clock-pin slew at typical (sign-off)      78.7 ps                          127.5 ps (run13: 175.7 ps)
+hold buffers                              1,801                            1,311
+utilization, final                        63.87 %                          62.24 %
+global-route overflow                     0                                0
+worst setup / hold slack (sign-off)       +0.071 / +0.051 ns               +0.148 / +0.050 ns
+IR drop (sign-off)                        5.28 mV, 0.44 %                  3.63 mV, 0.30 %
+IR hot spots, smallest margin             0.97 mV VDD, 1.57 mV VSS         2.21 mV VDD, 2.27 mV VSS
+antennas (sign-off)                       0                                1 net (miss)
+========================================  ===============================  ===============================
+
+What stays open
+---------------
+
+- The SRAM pins: aimed on placement estimates at 0.18 ns (slow) and
+  0.16 ns (fast) before the register mean, they moved by up to 0.11 ns on
+  the way to the final layout, and ``u_fifo_9`` ended 0.001 ns after the
+  mean at the fast corner. The fix we plan is a step on the extracted
+  layout: time the pins and the registers in a session of one corner each,
+  and move a pin that leads by less than 0.05 ns at either corner onto the
+  net one stage earlier, as a scripted ECO with its own reroute.
+- The antenna: ``u_mbist.all_ones[3]`` runs 467 times its gate area on
+  Metal2 to ``_212812_/B``. Each of the ECO's three rounds put a diode in
+  and the detailed router then took the same Metal2 path again. The next
+  run needs a layer change (jumper) or a buffer on that net.
+- The stage ``5_2_balance`` times the slow corner only, so the fast corner
+  follows from the structure and is checked, not steered.
+- Register groups clocked every cycle without need (first section) are a
+  finding for a later RTL job.
+
+Until both misses are closed the default flow stays ``TREE=builder``, and
+release 1.0 stays the signed-off release.

@@ -144,3 +144,12 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - main deck 0, router 0, antenna 0
      - 76,505 without fill / 62.29 % final
      - clock_power.rst
+   * - run14
+     - 1338017, flow of 38c8cdf (designed clock tree with the balance on global routes, TREE=designed)
+     - make signoff from a clean clone; SIGNOFF FAIL on antenna (u_mbist.all_ones[3], Metal2 ratio 467), own tree check failing (u_fifo_9 clock pin 0.001 ns after the mean at fast), every other check passing
+     - sign-off +0.148 / 0 (slow)
+     - +0.050 at sign-off (fast), 1,311 hold buffers
+     - 0
+     - main deck 0, router 0, antenna 1 after the ECO's three rounds
+     - 76,421 without fill / 62.24 % final
+     - clock_power.rst
