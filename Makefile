@@ -330,32 +330,76 @@ check-bad-cases:
 	@$(MAKE) --no-print-directory bench-bad
 	@echo "check-bad-cases: floorplan, TopMetal2, X, clock tree, power, scan shift, IR map, IR hot spot, current density, timing correlation, BIST fault and hand-off view checks and the bench fail on their bad cases"
 
-# BENCH ON ITS BAD CASE
-# The video model must refuse skew changes that it cannot apply. Verilator stops at the first
-# error by default, so the second run raises the limit to see all three refusals. The clock gate
-# wrapper's cell comes from the same copy of the kit's models as in the power runs.
-BENCH_BAD := build/bench_bad
+# BENCH BUILD
+# One Verilator build serves bench-bad and bench-assert, with the assertions compiled in. Flops and
+# memories start at zero unless a run asks for random values. The clock gate wrapper's cell comes
+# from the same copy of the kit's models as in the power runs.
+BENCH_BUILD ?= build/bench_tb
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_MODELS := $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(KIT_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+BENCH_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -DFUNCTIONAL --top-module vcap_tb
 
-.PHONY: bench-bad
-bench-bad:
-	@mkdir -p $(BENCH_BAD)
+$(BENCH_BUILD)/vcap_tb.sha256: FORCE
+	$(call stamp,design.json scripts/power_workloads.py $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_FLAGS))
+
+$(BENCH_BUILD)/vcap_tb: $(BENCH_BUILD)/vcap_tb.sha256
+	@echo "bench build: $(BENCH_BUILD)/build.log"
 	@python3 -c "import sys; sys.path.insert(0, 'scripts'); import power_workloads; \
-	  power_workloads.cell_models('$(PDK_ROOT)/ihp-sg13g2/libs.ref', '$(BENCH_BAD)')"
-	@taskset -c $(CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -DFUNCTIONAL --top-module vcap_tb -j $(THREADS) --build-jobs $(THREADS) --Mdir $(BENCH_BAD) -o vcap_tb \
-	  $(KIT_CELLS)/sg13g2_udp.v $(BENCH_BAD)/sg13g2_stdcell.v $(KIT_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_VERILOG)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	  $(KIT_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(BENCH_FILES) > $(BENCH_BAD)/build.log 2>&1 \
-	  || { tail -n 20 $(BENCH_BAD)/build.log; exit 1; }
-	@$(BENCH_BAD)/vcap_tb +test=skew_bad > build/skew_bad.log 2>&1; test $$? -ne 0
+	  power_workloads.cell_models('$(PDK_ROOT)/ihp-sg13g2/libs.ref', '$(BENCH_BUILD)')"
+	@taskset -c $(CPUS) verilator $(BENCH_FLAGS) -j $(THREADS) --build-jobs $(THREADS) --Mdir $(BENCH_BUILD) -o vcap_tb \
+	  $(KIT_CELLS)/sg13g2_udp.v $(BENCH_BUILD)/sg13g2_stdcell.v $(KIT_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_VERILOG)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	  $(KIT_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BUILD)/build.log; exit 1; }
+
+# BENCH ON ITS BAD CASE
+# The video model must refuse skew changes that it cannot apply. Verilator stops at the first
+# error by default, so the second run raises the limit to see all three refusals.
+.PHONY: bench-bad
+bench-bad: $(BENCH_BUILD)/vcap_tb
+	@$(BENCH_BUILD)/vcap_tb +test=skew_bad > build/skew_bad.log 2>&1; test $$? -ne 0
 	@grep -q "channel 0: skew change for bit 9" build/skew_bad.log
-	@$(BENCH_BAD)/vcap_tb +test=skew_bad +verilator+error+limit+10 > build/skew_bad_all.log 2>&1 || true
+	@$(BENCH_BUILD)/vcap_tb +test=skew_bad +verilator+error+limit+10 > build/skew_bad_all.log 2>&1 || true
 	@grep -q "channel 0: skew change for bit 9" build/skew_bad_all.log
 	@grep -q "channel 0: skew change at line 1 byte 5000 lies outside the stream" build/skew_bad_all.log
 	@grep -q "channel 0: skew change at line 1000 byte 16 never reached" build/skew_bad_all.log
 	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
+
+# BENCH WITH ASSERTIONS
+# Every bench run, from random flop and memory contents under each fixed seed, with the RTL's
+# assertions live from time zero. A raised error limit lets a run list every assertion that fires
+# and still reach its verdict, but it also leaves the exit status at zero, so the log is judged.
+# Both seeds start the core reset synchronizer released. About half of all seeds start it held,
+# and then the first clock edge resets the core and nothing is checked before the first reset.
+BENCH_ASSERT ?= build/bench_assert
+BENCH_ASSERT_TESTS ?= regs reset_core reset_apb reset_len sustained virus drain scaling errors tolerance awready mbist
+BENCH_ASSERT_SEEDS ?= 1 3
+
+.PHONY: bench-assert
+bench-assert: $(BENCH_BUILD)/vcap_tb
+	@mkdir -p $(BENCH_ASSERT)
+	@status=0; runs=0; \
+	for seed in $(BENCH_ASSERT_SEEDS); do \
+	  for test in $(BENCH_ASSERT_TESTS); do \
+	    log=$(BENCH_ASSERT)/$${test}_seed$$seed.log; code=0; runs=$$((runs + 1)); \
+	    taskset -c $(CPUS) $(BENCH_BUILD)/vcap_tb +test=$$test +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      +verilator+error+limit+1000 > $$log 2>&1 || code=$$?; \
+	    if [ $$code -ne 0 ] || grep -q "%Error" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	      status=1; echo "bench-assert: $$test, seed $$seed failed ($$log)"; \
+	      [ $$code -eq 0 ] || echo "  exit status $$code"; \
+	      sed -n 's/^\[\([0-9]*\)\] %Error: .* Assertion failed in vcap_tb\.dut\.\([^:]*\):.*/\2 \1/p' $$log \
+	        | awk '!($$1 in first) { first[$$1] = $$2; order[++n] = $$1 } { count[$$1]++ } \
+	          END { for (i = 1; i <= n; i++) printf "  %s at %g ns, %d in all\n", \
+	            order[i], first[order[i]] / 1000, count[order[i]] }'; \
+	      grep -v "Assertion failed in vcap_tb\.dut\." $$log | grep -m 5 "%Error\|^BENCH ERROR" | sed 's/^/  /'; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-assert: $$runs runs from random start states, no assertion fired"; fi; \
+	exit $$status
 
 # Four-state simulation: no control output unknown after reset
 xcheck:
@@ -369,6 +413,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
 	$(MAKE) check-bad-cases
+	$(MAKE) bench-assert
 
 # GDS
 # Streamed with KLayout from the final DEF, with the kit's cell and SRAM layouts merged.
