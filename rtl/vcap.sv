@@ -122,6 +122,8 @@ module vcap #(
   vcap_capture u_capture_0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[0]),
     .vid_data_pin (vid_data[7:0]),
     .enable       (capture_enable[0]),
@@ -139,6 +141,8 @@ module vcap #(
   vcap_line_fifo u_fifo_0 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[0]),
     .wr_data   (fifo_wr_data[31:0]),
     .free      (fifo_free[9:0]),
@@ -155,6 +159,8 @@ module vcap #(
   vcap_capture u_capture_1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[1]),
     .vid_data_pin (vid_data[15:8]),
     .enable       (capture_enable[1]),
@@ -172,6 +178,8 @@ module vcap #(
   vcap_line_fifo u_fifo_1 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[1]),
     .wr_data   (fifo_wr_data[63:32]),
     .free      (fifo_free[19:10]),
@@ -188,6 +196,8 @@ module vcap #(
   vcap_capture u_capture_2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[2]),
     .vid_data_pin (vid_data[23:16]),
     .enable       (capture_enable[2]),
@@ -205,6 +215,8 @@ module vcap #(
   vcap_line_fifo u_fifo_2 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[2]),
     .wr_data   (fifo_wr_data[95:64]),
     .free      (fifo_free[29:20]),
@@ -221,6 +233,8 @@ module vcap #(
   vcap_capture u_capture_3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[3]),
     .vid_data_pin (vid_data[31:24]),
     .enable       (capture_enable[3]),
@@ -238,6 +252,8 @@ module vcap #(
   vcap_line_fifo u_fifo_3 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[3]),
     .wr_data   (fifo_wr_data[127:96]),
     .free      (fifo_free[39:30]),
@@ -254,6 +270,8 @@ module vcap #(
   vcap_capture u_capture_4 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[4]),
     .vid_data_pin (vid_data[39:32]),
     .enable       (capture_enable[4]),
@@ -271,6 +289,8 @@ module vcap #(
   vcap_line_fifo u_fifo_4 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[4]),
     .wr_data   (fifo_wr_data[159:128]),
     .free      (fifo_free[49:40]),
@@ -287,6 +307,8 @@ module vcap #(
   vcap_capture u_capture_5 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[5]),
     .vid_data_pin (vid_data[47:40]),
     .enable       (capture_enable[5]),
@@ -304,6 +326,8 @@ module vcap #(
   vcap_line_fifo u_fifo_5 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[5]),
     .wr_data   (fifo_wr_data[191:160]),
     .free      (fifo_free[59:50]),
@@ -320,6 +344,8 @@ module vcap #(
   vcap_capture u_capture_6 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[6]),
     .vid_data_pin (vid_data[55:48]),
     .enable       (capture_enable[6]),
@@ -337,6 +363,8 @@ module vcap #(
   vcap_line_fifo u_fifo_6 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[6]),
     .wr_data   (fifo_wr_data[223:192]),
     .free      (fifo_free[69:60]),
@@ -353,6 +381,8 @@ module vcap #(
   vcap_capture u_capture_7 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[7]),
     .vid_data_pin (vid_data[63:56]),
     .enable       (capture_enable[7]),
@@ -370,6 +400,8 @@ module vcap #(
   vcap_line_fifo u_fifo_7 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[7]),
     .wr_data   (fifo_wr_data[255:224]),
     .free      (fifo_free[79:70]),
@@ -386,6 +418,8 @@ module vcap #(
   vcap_capture u_capture_8 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[8]),
     .vid_data_pin (vid_data[71:64]),
     .enable       (capture_enable[8]),
@@ -403,6 +437,8 @@ module vcap #(
   vcap_line_fifo u_fifo_8 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[8]),
     .wr_data   (fifo_wr_data[287:256]),
     .free      (fifo_free[89:80]),
@@ -419,6 +455,8 @@ module vcap #(
   vcap_capture u_capture_9 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .vid_clk_pin  (vid_clk[9]),
     .vid_data_pin (vid_data[79:72]),
     .enable       (capture_enable[9]),
@@ -436,6 +474,8 @@ module vcap #(
   vcap_line_fifo u_fifo_9 (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clock_on  (clock_on),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en[9]),
     .wr_data   (fifo_wr_data[319:288]),
     .free      (fifo_free[99:90]),
@@ -611,6 +651,8 @@ module vcap #(
   vcap_arbiter u_arbiter (
     .clk  (core_clk),
     .rst_n(core_rst_n),
+    .clock_on   (clock_on),
+    .test_mode  (test_mode),
     .hold       (mbist_active),
     .slot_ready (slot_ready),
     .outstanding(outstanding),
@@ -621,6 +663,8 @@ module vcap #(
   vcap_axi_wr u_axi_wr (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clock_on     (clock_on),
+    .test_mode    (test_mode),
     .axi_awid     (axi_awid),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
@@ -700,6 +744,7 @@ module vcap #(
   ) u_regs (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .req          (req),
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
@@ -735,6 +780,8 @@ module vcap #(
   vcap_mbist u_mbist (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .clock_on (clock_on),
+    .test_mode(test_mode),
     .mbist_en (mbist_active),
     .done     (mbist_done),
     .fail     (mbist_fail),

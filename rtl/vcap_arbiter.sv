@@ -2,6 +2,8 @@
 module vcap_arbiter (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       clock_on,
+  input  logic       test_mode,
   input  logic       hold,
   input  logic [9:0] slot_ready,
   input  logic [2:0] outstanding,     // bursts granted and not yet answered
@@ -56,17 +58,33 @@ module vcap_arbiter (
     end
   end
 
+  // GRANT
+  logic grant_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      grant_chan <= 4'd0;
-      last_grant <= 4'd9;
     end else begin
       grant_valid <= pick_valid;
-      if (pick_valid) begin
-        grant_chan <= pick;
-        last_grant <= pick;
-      end
+    end
+  end
+
+  // The enable comes through the packers' slot_ready and is the deepest gate enable of the
+  // block. No earlier copy of it exists, since grant_valid is pick_valid one cycle late.
+  vcap_clkgate u_grant_gate (
+    .clk    (clk),
+    .enable (pick_valid | clock_on),
+    .test_en(test_mode),
+    .gclk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_chan <= 4'd0;
+      last_grant <= 4'd9;
+    end else if (pick_valid) begin
+      grant_chan <= pick;
+      last_grant <= pick;
     end
   end
 

@@ -2,6 +2,8 @@
 module vcap_axi_wr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clock_on,
+  input  logic         test_mode,
 
   // AXI4 write port
   output logic [3:0]   axi_awid,
@@ -69,32 +71,72 @@ module vcap_axi_wr (
   // AW QUEUE
   // A shift register, so that the entry at the head drives the port straight from its flops.
   logic [2:0]      aw_count;
-  logic [3:0][3:0] aw_id;
-  logic [3:0][24:0] aw_addr;
-  logic [3:0][3:0] aw_len;
+  logic [3:0]      aw_head_id;
+  logic [24:0]     aw_head_addr;
+  logic [3:0]      aw_head_len;
+  logic [3:1][3:0] aw_id;
+  logic [3:1][24:0] aw_addr;
+  logic [3:1][3:0] aw_len;
   logic            aw_pop;
   logic [2:0]      aw_count_d;
   logic            aw_fire;
   logic [3:0]      aw_fire_id;
+  logic            aw_queue_update;
+  logic            aw_queue_clk;
 
   assign aw_pop = axi_awvalid && axi_awready;
   assign aw_count_d = aw_count + 3'(grant_valid) - 3'(aw_pop);
 
+  // The head entry and axi_awvalid are port registers. They stay on clk, so that the whole AW
+  // channel launches at the port registers' arrival and no gated branch moves it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aw_count <= 3'd0;
       axi_awvalid <= 1'b0;
-      aw_id <= '0;
-      aw_addr <= '0;
-      aw_len <= '0;
+      aw_head_id <= 4'd0;
+      aw_head_addr <= 25'd0;
+      aw_head_len <= 4'd0;
       aw_fire <= 1'b0;
       aw_fire_id <= 4'd0;
     end else begin
-      aw_count <= aw_count_d;
       axi_awvalid <= aw_count_d != 3'd0;
       aw_fire <= aw_pop;
-      aw_fire_id <= aw_id[0];
-      for (int i = 0; i < 4; i++) begin
+      aw_fire_id <= aw_head_id;
+      if (aw_pop) begin
+        if (grant_valid && aw_count == 3'd1) begin
+          aw_head_id <= grant_chan;
+          aw_head_addr <= desc_addr;
+          aw_head_len <= desc_len;
+        end else begin
+          aw_head_id <= aw_id[1];
+          aw_head_addr <= aw_addr[1];
+          aw_head_len <= aw_len[1];
+        end
+      end else if (grant_valid && aw_count == 3'd0) begin
+        aw_head_id <= grant_chan;
+        aw_head_addr <= desc_addr;
+        aw_head_len <= desc_len;
+      end
+    end
+  end
+
+  assign aw_queue_update = grant_valid | axi_awvalid;
+
+  vcap_clkgate u_aw_queue_gate (
+    .clk    (clk),
+    .enable (aw_queue_update | clock_on),
+    .test_en(test_mode),
+    .gclk   (aw_queue_clk)
+  );
+
+  always_ff @(posedge aw_queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_count <= 3'd0;
+      aw_id <= '0;
+      aw_addr <= '0;
+      aw_len <= '0;
+    end else begin
+      aw_count <= aw_count_d;
+      for (int i = 1; i < 4; i++) begin
         if (aw_pop) begin
           if (grant_valid && 3'(i) == aw_count - 3'd1) begin
             aw_id[i] <= grant_chan;
@@ -114,9 +156,9 @@ module vcap_axi_wr (
     end
   end
 
-  assign axi_awid = aw_id[0];
-  assign axi_awaddr = {aw_addr[0], 7'd0};
-  assign axi_awlen = {4'd0, aw_len[0]};
+  assign axi_awid = aw_head_id;
+  assign axi_awaddr = {aw_head_addr, 7'd0};
+  assign axi_awlen = {4'd0, aw_head_len};
   assign axi_awsize = 3'd3;
   assign axi_awburst = 2'd1;
   assign axi_awlock = 1'b0;
@@ -142,6 +184,8 @@ module vcap_axi_wr (
   logic [2:0]      stage_lane;
   logic [2:0]      stage_last;
   logic [2:0]      stage_half;
+  logic            w_queue_update;
+  logic            w_queue_clk;
 
   // Reads in flight and beats held never exceed the output register and the two-entry FIFO.
   assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
@@ -155,18 +199,33 @@ module vcap_axi_wr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_beat <= 4'd0;
+    end else if (read_accept) begin
+      read_beat <= rd_last ? 4'd0 : read_beat + 4'd1;
+    end
+  end
+
+  // The gate opens on the last beat of any queued burst rather than on read_done, because rd_ack
+  // is a deep path from the packers. read_done also needs wq_count != 0, so this term covers it.
+  assign w_queue_update = grant_valid | (rd_last & (wq_count != 3'd0));
+
+  vcap_clkgate u_w_queue_gate (
+    .clk    (clk),
+    .enable (w_queue_update | clock_on),
+    .test_en(test_mode),
+    .gclk   (w_queue_clk)
+  );
+
+  always_ff @(posedge w_queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wq_count <= 3'd0;
       wq_lane <= '0;
       wq_chan <= '0;
       wq_slot <= '0;
       wq_len <= '0;
       wq_half <= '0;
-      read_beat <= 4'd0;
     end else begin
       wq_count <= wq_count + 3'(grant_valid) - 3'(read_done);
-      if (read_accept) begin
-        read_beat <= rd_last ? 4'd0 : read_beat + 4'd1;
-      end
       for (int i = 0; i < 4; i++) begin
         if (read_done) begin
           if (grant_valid && 3'(i) == wq_count - 3'd1) begin
@@ -297,11 +356,25 @@ module vcap_axi_wr (
   logic [9:0][3:0] irq_after;     // bit k: frame done at the (k+1)-th next response
   logic            stray;
   logic            answered;
+  logic            count_update;
+  logic            count_clk;
 
   assign stray = b_valid && (b_id > 4'd9 || sent[b_id] == 3'd0);
   assign answered = b_valid && !stray;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The status pulses hold the gate open for the cycle after they are set, so that they fall back
+  // to zero. b_valid stands in for answered and stray, which are too deep for an enable.
+  assign count_update = grant_valid | aw_fire | b_valid | (|tag_now)
+                        | (|irq_set) | (|bresp_err_set) | stray_set;
+
+  vcap_clkgate u_count_gate (
+    .clk    (clk),
+    .enable (count_update | clock_on),
+    .test_en(test_mode),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       granted <= '0;
       sent <= '0;
@@ -348,7 +421,12 @@ module vcap_axi_wr (
   // ASSERTIONS
   // Both queues are loaded at grant, so their younger entries must name the same bursts in the
   // same order. That is W data in address order.
-  logic queues_agree;
+  logic            queues_agree;
+  logic [3:0][3:0] aw_queue_id;
+  logic [3:0][3:0] aw_queue_len;
+
+  assign aw_queue_id = {aw_id, aw_head_id};
+  assign aw_queue_len = {aw_len, aw_head_len};
 
   always_comb begin
     queues_agree = 1'b1;
@@ -359,7 +437,8 @@ module vcap_axi_wr (
       a = 2'(aw_count - 3'(k) - 3'd1);
       w = 2'(wq_count - 3'(k) - 3'd1);
       if (3'(k) < aw_count && 3'(k) < wq_count) begin
-        if (aw_id[a] != 4'(wq_chan[w]) + (wq_lane[w] ? 4'd5 : 4'd0) || aw_len[a] != wq_len[w]) begin
+        if (aw_queue_id[a] != 4'(wq_chan[w]) + (wq_lane[w] ? 4'd5 : 4'd0)
+            || aw_queue_len[a] != wq_len[w]) begin
           queues_agree = 1'b0;
         end
       end

@@ -2,6 +2,8 @@
 module vcap_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_on,
+  input  logic        test_mode,
   input  logic        vid_clk_pin,
   input  logic [7:0]  vid_data_pin,
   input  logic        enable,
@@ -25,6 +27,11 @@ module vcap_capture (
     STATE_WAIT,
     STATE_RUN
   } run_state_t;
+
+  // GATED CLOCKS
+  logic level_clk;
+  logic symbol_clk;
+  logic state_clk;
 
   // PIN SYNCHRONIZERS
   logic [8:0] pins_sync;
@@ -121,7 +128,7 @@ module vcap_capture (
     assign step_down = toggled && (phase_earlier[tap] || (phase_equal[tap] && level[bit_index][3:0] > 4'd8));
 
     // One adder serves both steps: +3, or +63 for -1.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge level_clk or negedge rst_n) begin
       if (!rst_n) begin
         level[bit_index] <= LEVEL_START;
       end else if (step_up || step_down) begin
@@ -142,7 +149,7 @@ module vcap_capture (
 
   assign code_hit = history3 == 8'hFF && history2 == 8'h00 && history1 == 8'h00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       history1 <= 8'h00;
       history2 <= 8'h00;
@@ -182,19 +189,32 @@ module vcap_capture (
   logic code_v;
   logic code_h;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
+    end else begin
+      code_valid <= symbol_strobe && code_hit && (xy_clean || xy_single);
+    end
+  end
+
+  // The code flags have no load enable and stay on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       code_f <= 1'b0;
       code_v <= 1'b0;
       code_h <= 1'b0;
-      st_code_fixed <= 1'b0;
-      st_code_bad <= 1'b0;
     end else begin
-      code_valid <= symbol_strobe && code_hit && (xy_clean || xy_single);
       code_f <= symbol[6] ^ fix_f;
       code_v <= symbol[5] ^ fix_v;
       code_h <= symbol[4] ^ fix_h;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_code_fixed <= 1'b0;
+      st_code_bad <= 1'b0;
+    end else begin
       st_code_fixed <= symbol_strobe && code_hit && xy_single;
       st_code_bad <= symbol_strobe && code_hit && !xy_clean && !xy_single;
     end
@@ -268,6 +288,41 @@ module vcap_capture (
   assign line_word = pixel_write || pad_write;
   assign last_word = line_word && word_count == LAST_WORD;
 
+  // CLOCK GATES
+  // The enables are wider than the load conditions and come from flops, which keeps the code decode and
+  // the admission compare out of them. Every pulse flop is a term of its own gate, since it needs an edge
+  // to fall.
+  logic level_enable;
+  logic symbol_enable;
+  logic state_enable;
+
+  assign level_enable = |(data_now ^ data_d1);
+  assign symbol_enable = symbol_strobe | code_valid | st_code_fixed | st_code_bad | header_pending | marker_pending
+                       | (line_open & ~taking);
+  assign state_enable = code_valid | st_drop | st_short | st_long | header_pending | marker_pending
+                      | (taking & ~line_open) | (word_count == LAST_WORD) | (enable ^ (run_state != STATE_OFF));
+
+  vcap_clkgate u_level_gate (
+    .clk    (clk),
+    .enable (level_enable | clock_on),
+    .test_en(test_mode),
+    .gclk   (level_clk)
+  );
+
+  vcap_clkgate u_symbol_gate (
+    .clk    (clk),
+    .enable (symbol_enable | clock_on),
+    .test_en(test_mode),
+    .gclk   (symbol_clk)
+  );
+
+  vcap_clkgate u_state_gate (
+    .clk    (clk),
+    .enable (state_enable | clock_on),
+    .test_en(test_mode),
+    .gclk   (state_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_wr_en <= 1'b0;
@@ -287,7 +342,7 @@ module vcap_capture (
     assign lane_load[lane] = consume && line_open && byte_position == 2'(lane);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (lane_load[0]) begin
       fifo_wr_data[7:0] <= history3;
     end else if (other_write) begin
@@ -314,34 +369,24 @@ module vcap_capture (
   end
 
   // LINE STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       taking <= 1'b0;
       line_open <= 1'b0;
-      word_count <= 9'd0;
-      byte_position <= 2'd0;
       long_seen <= 1'b0;
       header_pending <= 1'b0;
     end else begin
       if (admit) begin
         taking <= 1'b1;
         line_open <= 1'b1;
-        word_count <= 9'd0;
-        byte_position <= 2'd0;
         long_seen <= 1'b0;
         header_pending <= 1'b1;
       end else begin
         if (line_close) begin
           taking <= 1'b0;
         end
-        if (line_word) begin
-          word_count <= word_count + 9'd1;
-        end
         if (last_word) begin
           line_open <= 1'b0;
-        end
-        if (consume && line_open) begin
-          byte_position <= byte_position + 2'd1;
         end
         if (consume && !line_open) begin
           long_seen <= 1'b1;
@@ -353,8 +398,27 @@ module vcap_capture (
     end
   end
 
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 9'd0;
+      byte_position <= 2'd0;
+    end else begin
+      if (admit) begin
+        word_count <= 9'd0;
+        byte_position <= 2'd0;
+      end else begin
+        if (line_word) begin
+          word_count <= word_count + 9'd1;
+        end
+        if (consume && line_open) begin
+          byte_position <= byte_position + 2'd1;
+        end
+      end
+    end
+  end
+
   // FIELD STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_state <= STATE_OFF;
       armed <= 1'b0;
@@ -414,7 +478,7 @@ module vcap_capture (
 
   // FIELD MARKER
   // A second field end while a marker still waits for room is merged into it, keeping any end of frame.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_pending <= 1'b0;
       marker_f <= 1'b0;
@@ -429,7 +493,7 @@ module vcap_capture (
   end
 
   // STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_drop <= 1'b0;
       st_short <= 1'b0;

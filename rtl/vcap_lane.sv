@@ -185,19 +185,57 @@ module vcap_lane #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (second) begin
+      word <= fifo_rd_data[32*arrive_chan +: 32];
+    end
+  end
+
+  // POSITION GATE
   // The positions and the step are read from the context here, a cycle early, to keep the context
   // select out of the position adders. The slot ending now belongs to another channel, so its
   // write-back never changes what is read.
+  front_t      access_front;
+  front_t      arrive_front;
+  logic        positions_differ;
+  logic        positions_moved;     // early registers loaded new values at the last edge
+  logic        position_clk;
   logic [14:0] early_step_excess;
   logic [14:0] early_luma_pos;
   logic [14:0] early_chroma_pos;
 
+  assign access_front = front[access_chan];
+  assign arrive_front = front[arrive_chan];
+
+  // The compare is taken from access_chan a cycle ahead, because behind the arrive_chan select it
+  // reaches the gate too late. A first half writes no front context and loads no early register,
+  // so in every second half the flop holds the compare for front[arrive_chan].
   always_ff @(posedge clk) begin
+    positions_differ <= {access_front.step_excess, access_front.luma_pos, access_front.chroma_pos}
+                     != {early_step_excess, early_luma_pos, early_chroma_pos};
+  end
+
+  // Set at reset, so the forward registers reload from the early registers after every reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      positions_moved <= 1'b1;
+    end else begin
+      positions_moved <= second && positions_differ;
+    end
+  end
+
+  vcap_clkgate u_position_gate (
+    .clk    (clk),
+    .enable ((second & positions_differ) | positions_moved | clock_on),
+    .test_en(test_mode),
+    .gclk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (second) begin
-      word <= fifo_rd_data[32*arrive_chan +: 32];
-      early_step_excess <= front[arrive_chan].step_excess;
-      early_luma_pos <= front[arrive_chan].luma_pos;
-      early_chroma_pos <= front[arrive_chan].chroma_pos;
+      early_step_excess <= arrive_front.step_excess;
+      early_luma_pos <= arrive_front.luma_pos;
+      early_chroma_pos <= arrive_front.chroma_pos;
     end
   end
 
@@ -302,7 +340,7 @@ module vcap_lane #(
   assign chroma_hit = chroma_wait == 3'd0;
   assign chroma_pos_next = chroma_hit ? {3'd0, chroma_frac} + step_excess : {chroma_wait - 3'd1, chroma_frac};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     forward_luma_odd <= luma_pos_odd[14:8];
     forward_luma_next <= luma_pos_next;
     forward_chroma_next <= chroma_pos_next;
@@ -379,6 +417,34 @@ module vcap_lane #(
   always_ff @(posedge clk) begin
     luma_samples_q <= second ? luma_seq[8*TAPS+7:8] : luma_seq[8*TAPS-1:0];
     chroma_samples_q <= second ? cr_seq : cb_seq;
+  end
+
+  // Selected coefficient gate
+  logic coef_written;
+  logic luma_phase_change;
+  logic coef_q_clk;
+
+  // Set at reset, because the bank resets to its centre taps without a clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_written <= 1'b1;
+    end else begin
+      coef_written <= coef_we;
+    end
+  end
+
+  // The two halves take the luma phase from different registers, and the one not selected always
+  // holds the phase of the cycle before. A difference between them is therefore a change of phase.
+  assign luma_phase_change = forward_luma_odd[3:0] != luma_frac[11:8];
+
+  vcap_clkgate u_coef_q_gate (
+    .clk    (clk),
+    .enable (positions_moved | coef_written | luma_phase_change | clock_on),
+    .test_en(test_mode),
+    .gclk   (coef_q_clk)
+  );
+
+  always_ff @(posedge coef_q_clk) begin
     luma_coef_q <= luma_coef;
     chroma_coef_q <= chroma_coef;
   end

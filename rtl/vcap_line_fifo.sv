@@ -2,6 +2,8 @@
 module vcap_line_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_on,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
   output logic [9:0]  free,
@@ -43,13 +45,24 @@ module vcap_line_fifo (
     .bist_din (bist_din)
   );
 
+  // POINTER GATE
+  // held_valid shares the gate with the pointers, as one flop is too small for a gate of its own.
+  logic pointer_clk;
+
+  vcap_clkgate u_pointer_gate (
+    .clk    (clk),
+    .enable (wr_en | rd_en | held_valid | clock_on),
+    .test_en(test_mode),
+    .gclk   (pointer_clk)
+  );
+
   // HOLDING REGISTER
   // held_data is wr_data one cycle late, which is exactly the word that waits whenever held_valid is set.
   always_ff @(posedge clk) begin
     held_data <= wr_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (rd_en) begin
@@ -62,7 +75,7 @@ module vcap_line_fifo (
   // POINTERS AND LEVEL
   assign free_next = free - {9'd0, wr_en} + {9'd0, rd_en};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 9'd0;
       read_pointer <= 9'd0;
@@ -83,12 +96,28 @@ module vcap_line_fifo (
   // CHECKS
   // A word held through a second read would be overwritten, and the lane's fixed read latency relies on
   // reads never waiting, so a channel must not be read in two consecutive cycles while a write waits.
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because flops start random in simulation. The flag is kept
+  // out of synthesis, where it would be a flop without a load.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       hold_one_cycle: assert (!(held_valid && rd_en));
       no_overflow: assert (!(wr_en && !rd_en && free == 10'd0));
       no_underflow: assert (!(rd_en && !not_empty));
     end
   end
+`endif
 
 endmodule

@@ -2,6 +2,8 @@
 module vcap_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clock_on,
+  input  logic         test_mode,
   input  logic         mbist_en,
   output logic         done,
   output logic         fail,
@@ -17,6 +19,7 @@ module vcap_mbist (
 
   localparam logic [2:0] LAST_GROUP = 3'd6;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam logic [2:0] SETTLE_EDGES = 3'd5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -57,6 +60,30 @@ module vcap_mbist (
   logic [6:0] any_one;    // per memory group, it held a one
   logic       mismatch;
 
+  // CLOCK GATE
+  // The gate stays open for five edges after mbist_en falls. The sequence clears at the first edge,
+  // and the compare pipeline holds still again after the fifth.
+  logic [2:0] settle;
+  logic       bist_clk;
+
+  vcap_clkgate u_bist_gate (
+    .clk    (clk),
+    .enable (mbist_en | (settle != 3'd0) | clock_on),
+    .test_en(test_mode),
+    .gclk   (bist_clk)
+  );
+
+  // Loaded at reset as well, so the registers without reset reload from the cleared sequence.
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= SETTLE_EDGES;
+    end else if (mbist_en) begin
+      settle <= SETTLE_EDGES;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
   // MARCH SEQUENCE
   // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The data background
   // is solid, so the value of each operation follows from the element and the half alone.
@@ -69,21 +96,19 @@ module vcap_mbist (
   assign op_read = (element != 3'd0) & ~second_op;
   assign op_data = op_read ^ element[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       group <= '0;
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
-      done <= 1'b0;
     end else if (!mbist_en) begin
       state <= IDLE;
       group <= '0;
       element <= '0;
       address <= '0;
       second_op <= 1'b0;
-      done <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -111,7 +136,6 @@ module vcap_mbist (
         DRAIN: begin
           if (~bist_ren & ~check_1 & ~check_2 & ~check_3) begin
             state <= FINISH;
-            done <= 1'b1;
           end
         end
         FINISH: begin
@@ -120,16 +144,34 @@ module vcap_mbist (
     end
   end
 
-  // ISSUE
+  // The results and the memory selects stay on the free clock. done and fail drive ports and keep
+  // to the port registers' arrival, and the selects sit beside memories spread over the die.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else if (!mbist_en) begin
+      done <= 1'b0;
+    end else if ((state == DRAIN) & ~bist_ren & ~check_1 & ~check_2 & ~check_3) begin
+      done <= 1'b1;
+    end
+  end
+
+  // ISSUE
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_ren <= 1'b0;
       bist_wen <= 1'b0;
-      fifo_sel <= '0;
-      buf_sel <= '0;
     end else begin
       bist_ren <= (state == RUN) & mbist_en & op_read;
       bist_wen <= (state == RUN) & mbist_en & ~op_read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_sel <= '0;
+      buf_sel <= '0;
+    end else begin
       for (int k = 0; k < 5; k++) begin
         fifo_sel[2*k] <= (state == RUN) & mbist_en & (group == 3'(k));
         fifo_sel[2*k+1] <= (state == RUN) & mbist_en & (group == 3'(k));
@@ -139,7 +181,7 @@ module vcap_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_addr <= address;
     data_q <= op_data;
     issue_group <= group;
@@ -152,7 +194,7 @@ module vcap_mbist (
   // reduced to two bits in a register of its own, since the words come from across the die and
   // a single-cycle select and compare at the controller missed setup by 1.3 ns. Data is checked
   // three cycles after the read is issued, against the group that issued it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_1 <= 1'b0;
       check_2 <= 1'b0;
@@ -164,7 +206,7 @@ module vcap_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     expect_1 <= data_q;
     expect_2 <= expect_1;
     expect_3 <= expect_2;

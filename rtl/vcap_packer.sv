@@ -72,7 +72,16 @@ module vcap_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic item_clk;
+
+  vcap_clkgate u_item_gate (
+    .clk    (clk),
+    .enable (lane_valid || clock_on),
+    .test_en(test_mode),
+    .gclk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
     if (lane_valid) begin
       lane_chan_q <= lane_chan;
       lane_data_q <= lane_data;
@@ -86,6 +95,9 @@ module vcap_packer #(
   localparam logic [1:0] SENDING = 2'd3;
 
   // CHANNEL STATE
+  // Each channel writes its bits of these vectors on its slot clock, which Verilator reports as
+  // mixed clocking. The vectors are kept whole so that the flop names match the power and scan reports.
+  /* verilator lint_off MULTIDRIVEN */
   logic [4:0]       part_valid;
   logic [4:0]       hold_valid;
   logic [4:0]       hold_last;        // held beat is a half beat that ends its burst
@@ -97,6 +109,7 @@ module vcap_packer #(
   logic [4:0]       slot_half [2];
   logic [4:0]       slot_tag [2];
   logic [4:0]       tag_now_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]       space_q;
 
   logic [4:0][31:0] part_word;
@@ -285,6 +298,7 @@ module vcap_packer #(
   // next item comes from its next issue, at least eight cycles later, so the address is ready
   // before a close uses it.
   logic line_clk;
+  logic address_clk;
 
   vcap_clkgate u_line_gate (
     .clk    (clk),
@@ -293,7 +307,15 @@ module vcap_packer #(
     .gclk   (line_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each valid flag is in the enable because it needs an edge to fall.
+  vcap_clkgate u_address_gate (
+    .clk    (clk),
+    .enable (item_start || line_valid || addr_valid || load_valid || clock_on),
+    .test_en(test_mode),
+    .gclk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
     end else begin
@@ -313,7 +335,7 @@ module vcap_packer #(
   // The line multiply, the base add and the spread to the channels take a cycle each to meet the period.
   assign line_offset = line_number * line_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_valid <= 1'b0;
     end else begin
@@ -321,7 +343,7 @@ module vcap_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     if (line_valid) begin
       addr_chan <= line_chan;
       addr_base <= line_base;
@@ -329,7 +351,7 @@ module vcap_packer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
@@ -337,7 +359,7 @@ module vcap_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     if (addr_valid) begin
       load_chan <= addr_chan;
       load_addr <= addr_base + {4'd0, addr_offset};
@@ -359,6 +381,7 @@ module vcap_packer #(
   logic [4:0]       grant_slot_hit [2];
   logic [4:0]       space_d;
   logic [4:0]       data_enable;
+  logic [4:0]       slot_enable;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
@@ -423,38 +446,67 @@ module vcap_packer #(
 
       data_enable[c] = item_here[c] || release_here[c] || (line_valid && line_chan == 3'(c)) ||
                        (load_valid && load_chan == 3'(c)) || clock_on;
+
+      // Grants and frees often come with no item of the channel present, and tag_now_q falls in
+      // the cycle after its item. The free term takes rd_req in place of rd_ack, to keep every
+      // channel's item decode out of the enable.
+      slot_enable[c] = item_here[c] || hold_valid[c] || tag_now_q[c] || (grant_here && grant_local == 3'(c)) ||
+                       (rd_req && rd_last && rd_addr[7:5] == 3'(c)) || clock_on;
     end
   end
 
-  // CONTROL REGISTERS
+  // SPACE REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_valid <= '0;
-      hold_valid <= '0;
-      hold_last <= '0;
-      wr_slot <= '0;
-      rd_slot <= '0;
-      beats <= '0;
-      slot_state[0] <= '0;
-      slot_state[1] <= '0;
-      slot_len[0] <= '0;
-      slot_len[1] <= '0;
-      slot_half[0] <= '0;
-      slot_half[1] <= '0;
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
-      tag_now_q <= '0;
       space_q <= '0;
     end else begin
-      part_valid <= part_valid_d;
-      hold_valid <= hold_valid_d;
-      wr_slot <= wr_slot_d;
-      rd_slot <= rd_slot_d;
-      beats <= beats_d;
-      slot_state[0] <= state_d[0];
-      slot_state[1] <= state_d[1];
       space_q <= space_d;
-      for (int c = 0; c < 5; c++) begin
+    end
+  end
+
+  // CHANNEL REGISTERS
+  for (genvar c = 0; c < 5; c++) begin : g_chan
+    logic        slot_clk;
+    logic        data_clk;
+    logic [31:0] part_q;
+    logic [31:0] hold_q;
+    logic [24:0] slot_addr_q [2];
+    logic [24:0] next_addr_q;
+    logic [24:0] base_q;
+    logic [8:0]  stride_q;
+
+    vcap_clkgate u_slot_gate (
+      .clk    (clk),
+      .enable (slot_enable[c]),
+      .test_en(test_mode),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_valid[c] <= 1'b0;
+        hold_valid[c] <= 1'b0;
+        hold_last[c] <= 1'b0;
+        wr_slot[c] <= 1'b0;
+        rd_slot[c] <= 1'b0;
+        beats[c] <= '0;
+        slot_state[0][c] <= FREE;
+        slot_state[1][c] <= FREE;
+        slot_len[0][c] <= '0;
+        slot_len[1][c] <= '0;
+        slot_half[0][c] <= 1'b0;
+        slot_half[1][c] <= 1'b0;
+        slot_tag[0][c] <= 1'b0;
+        slot_tag[1][c] <= 1'b0;
+        tag_now_q[c] <= 1'b0;
+      end else begin
+        part_valid[c] <= part_valid_d[c];
+        hold_valid[c] <= hold_valid_d[c];
+        wr_slot[c] <= wr_slot_d[c];
+        rd_slot[c] <= rd_slot_d[c];
+        beats[c] <= beats_d[c];
+        slot_state[0][c] <= state_d[0][c];
+        slot_state[1][c] <= state_d[1][c];
         tag_now_q[c] <= item_here[c] && item_frame && !item_tag_slot[c];
         if (item_hold[c]) begin
           hold_last[c] <= item_end;
@@ -473,17 +525,6 @@ module vcap_packer #(
         end
       end
     end
-  end
-
-  // CHANNEL DATA REGISTERS
-  for (genvar c = 0; c < 5; c++) begin : g_chan
-    logic        data_clk;
-    logic [31:0] part_q;
-    logic [31:0] hold_q;
-    logic [24:0] slot_addr_q [2];
-    logic [24:0] next_addr_q;
-    logic [24:0] base_q;
-    logic [8:0]  stride_q;
 
     vcap_clkgate u_data_gate (
       .clk    (clk),
@@ -535,6 +576,21 @@ module vcap_packer #(
   assign tag_now = tag_now_q;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Flops start random in simulation, so the checks wait until a reset has been seen. The flag is
+  // clocked by clk, since a gated clock can stay off throughout the reset.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // With both slots SENDING the older one is rd_slot, which has wrapped round to it.
   logic [4:0] oldest_sending;
 
@@ -544,16 +600,17 @@ module vcap_packer #(
     end
   end
 
-  no_write_into_sending: assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_into_sending: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(port_wen && slot_state[port_addr[4]][port_addr[7:5]] == SENDING));
-  no_item_while_held: assert property (@(posedge clk) disable iff (!rst_n)
+  no_item_while_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(|(item_here & hold_valid)));
-  grant_of_ready_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_of_ready_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(grant_here && slot_state[grant_slot][grant_local] != READY));
-  read_of_own_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  read_of_own_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(rd_req && (slot_state[rd_addr[4]][rd_addr[7:5]] != SENDING || rd_addr[4] != oldest_sending[rd_addr[7:5]])));
-  line_address_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  line_address_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((line_valid && close[line_chan]) || (addr_valid && close[addr_chan]) ||
       (load_valid && close[load_chan])));
+`endif
 
 endmodule

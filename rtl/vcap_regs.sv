@@ -4,6 +4,7 @@ module vcap_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         req,
   input  logic [9:0]   req_addr,
   input  logic [31:0]  req_wdata,
@@ -67,6 +68,12 @@ module vcap_regs #(
   logic [9:0]       bresp_error;
   logic             stray;
   logic [9:0]       busy_q;
+  logic [1:0]       coef_we_q;
+
+  // Each lane writes its half of the channel arrays on its own gated clocks. Verilator warns about
+  // any variable written under two clocks, even when the bits are disjoint, so that warning is
+  // switched off for these arrays.
+  // verilator lint_off MULTIDRIVEN
   logic [9:0]       enable_q;
   logic [9:0][24:0] frame_base_q;
   logic [9:0][8:0]  line_stride_q;
@@ -74,7 +81,7 @@ module vcap_regs #(
   logic [9:0][9:0]  out_width_q;
   logic [9:0][4:0]  ch_status;
   logic [9:0][15:0] ch_dropped;
-  logic [1:0]       coef_we_q;
+  // verilator lint_on MULTIDRIVEN
 
   // DECODE
   logic        global_hit;
@@ -158,7 +165,16 @@ module vcap_regs #(
   end
 
   // CAPTURED ACCESS
-  always_ff @(posedge clk) begin
+  logic access_clk;
+
+  vcap_clkgate u_access_gate (
+    .clk    (clk),
+    .enable (((state == IDLE) & req_sync & armed) | clock_on),
+    .test_en(test_mode),
+    .gclk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if ((state == IDLE) & req_sync & armed) begin
       addr <= req_addr;
       wdata <= req_wdata;
@@ -221,9 +237,20 @@ module vcap_regs #(
   end
 
   // RESPONSE
+  // The check gate stays open through WRITE for the strobes to fall, so read_data must keep its
+  // own load enable to hold there.
+  logic check_clk;
+
+  vcap_clkgate u_check_gate (
+    .clk    (clk),
+    .enable ((state == READ) | (state == CHECK) | (state == WRITE) | clock_on),
+    .test_en(test_mode),
+    .gclk   (check_clk)
+  );
+
   // For a write, read_data takes the merged value in the check cycle, so the register update
   // in the next cycle starts from flops alone.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (state == READ) begin
       read_data <= read_value;
     end
@@ -271,7 +298,7 @@ module vcap_regs #(
   // Every writable register has its own enable, decided in the check cycle and registered like
   // read_data. Decoding the enables from addr in the write cycle and fanning them out over the
   // die missed setup at the slow corner.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_on_we <= 1'b0;
       irq_status_we <= 1'b0;
@@ -298,19 +325,42 @@ module vcap_regs #(
   end
 
   // GLOBAL REGISTERS
+  // irq drives its port straight from its flops and stays on the free clock with the other port
+  // registers. clock_on opens every functional gate of the block and is left ungated.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_on <= 1'b0;
-      irq_enable <= '0;
-      irq_status <= '0;
-      bresp_error <= '0;
-      stray <= 1'b0;
       busy_q <= '0;
       irq <= '0;
     end else begin
       if (clock_on_we) begin
         clock_on <= read_data[0];
       end
+      busy_q <= busy;
+      irq <= irq_status & irq_enable;
+    end
+  end
+
+  // INTERRUPT AND ERROR REGISTERS
+  logic interrupt_event;
+  logic interrupt_clk;
+
+  assign interrupt_event = irq_enable_we | irq_status_we | err_status_we | (|irq_set) | (|bresp_err_set) | stray_set;
+
+  vcap_clkgate u_interrupt_gate (
+    .clk    (clk),
+    .enable (interrupt_event | clock_on),
+    .test_en(test_mode),
+    .gclk   (interrupt_clk)
+  );
+
+  always_ff @(posedge interrupt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+      irq_status <= '0;
+      bresp_error <= '0;
+      stray <= 1'b0;
+    end else begin
       if (irq_enable_we) begin
         irq_enable <= read_data[9:0];
       end
@@ -326,47 +376,88 @@ module vcap_regs #(
         bresp_error <= bresp_error | bresp_err_set;
         stray <= stray | stray_set;
       end
-      busy_q <= busy;
-      irq <= irq_status & irq_enable;
     end
   end
 
   // CHANNEL REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 10; n++) begin
-        enable_q[n] <= 1'b0;
-        frame_base_q[n] <= '0;
-        line_stride_q[n] <= STRIDE_RESET;
-        step_q[n] <= STEP_MIN;
-        out_width_q[n] <= WIDTH_MAX;
-        ch_status[n] <= '0;
-        ch_dropped[n] <= '0;
-      end
-    end else begin
-      for (int n = 0; n < 10; n++) begin
-        if (enable_we[n]) begin
-          enable_q[n] <= read_data[0];
-        end
-        if (frame_base_we[n]) begin
-          frame_base_q[n] <= read_data[31:7];
-        end
-        if (line_stride_we[n]) begin
-          line_stride_q[n] <= read_data[15:7];
-        end
-        if (step_we[n]) begin
-          step_q[n] <= read_data[15:0];
-        end
-        if (out_width_we[n]) begin
-          out_width_q[n] <= read_data[9:0];
-        end
-        if (ch_status_we[n]) begin
-          ch_status[n] <= (ch_status[n] & ~clear[4:0]) | {st_code_bad[n], st_code_fixed[n], st_long[n], st_short[n], st_drop[n]};
+  // Each lane has its own gates for the address registers (read by the packer), the scale
+  // registers (read by the lane) and the status registers.
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic address_clk;
+    logic scale_clk;
+    logic status_event;
+    logic status_clk;
+
+    vcap_clkgate u_address_gate (
+      .clk    (clk),
+      .enable ((|frame_base_we[5*l +: 5]) | (|line_stride_we[5*l +: 5]) | clock_on),
+      .test_en(test_mode),
+      .gclk   (address_clk)
+    );
+
+    vcap_clkgate u_scale_gate (
+      .clk    (clk),
+      .enable ((|step_we[5*l +: 5]) | (|out_width_we[5*l +: 5]) | (|enable_we[5*l +: 5]) | clock_on),
+      .test_en(test_mode),
+      .gclk   (scale_clk)
+    );
+
+    assign status_event = |(ch_status_we[5*l +: 5] | st_drop[5*l +: 5] | st_short[5*l +: 5] | st_long[5*l +: 5]
+                            | st_code_fixed[5*l +: 5] | st_code_bad[5*l +: 5]);
+
+    vcap_clkgate u_status_gate (
+      .clk    (clk),
+      .enable (status_event | clock_on),
+      .test_en(test_mode),
+      .gclk   (status_clk)
+    );
+
+    for (genvar n = 5 * l; n < 5 * l + 5; n++) begin : g_channel
+      always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          frame_base_q[n] <= '0;
+          line_stride_q[n] <= STRIDE_RESET;
         end else begin
-          ch_status[n] <= ch_status[n] | {st_code_bad[n], st_code_fixed[n], st_long[n], st_short[n], st_drop[n]};
+          if (frame_base_we[n]) begin
+            frame_base_q[n] <= read_data[31:7];
+          end
+          if (line_stride_we[n]) begin
+            line_stride_q[n] <= read_data[15:7];
+          end
         end
-        if (st_drop[n] & ~(&ch_dropped[n])) begin
-          ch_dropped[n] <= ch_dropped[n] + 16'd1;
+      end
+
+      always_ff @(posedge scale_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          enable_q[n] <= 1'b0;
+          step_q[n] <= STEP_MIN;
+          out_width_q[n] <= WIDTH_MAX;
+        end else begin
+          if (enable_we[n]) begin
+            enable_q[n] <= read_data[0];
+          end
+          if (step_we[n]) begin
+            step_q[n] <= read_data[15:0];
+          end
+          if (out_width_we[n]) begin
+            out_width_q[n] <= read_data[9:0];
+          end
+        end
+      end
+
+      always_ff @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ch_status[n] <= '0;
+          ch_dropped[n] <= '0;
+        end else begin
+          if (ch_status_we[n]) begin
+            ch_status[n] <= (ch_status[n] & ~clear[4:0]) | {st_code_bad[n], st_code_fixed[n], st_long[n], st_short[n], st_drop[n]};
+          end else begin
+            ch_status[n] <= ch_status[n] | {st_code_bad[n], st_code_fixed[n], st_long[n], st_short[n], st_drop[n]};
+          end
+          if (st_drop[n] & ~(&ch_dropped[n])) begin
+            ch_dropped[n] <= ch_dropped[n] + 16'd1;
+          end
         end
       end
     end
@@ -374,7 +465,7 @@ module vcap_regs #(
 
   // COEFFICIENT WRITE PORT
   // The bank lives in the lane: the enable is decided with the checks and the data is read_data.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_we_q <= '0;
     end else begin

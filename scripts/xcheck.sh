@@ -31,9 +31,9 @@ for file in "${kit_models[@]}"; do
 done
 
 # RTL COPY
-# Icarus 13 aborts on a member select of an unpacked array of structs and rejects a part select
-# of a packed array element under a loop index. tests/xcheck/icarus.patch rewrites those lines
-# into equivalent forms in the copy; rtl/ is simulated as it is otherwise.
+# Icarus 13 rejects a part select of a packed array element under a loop index.
+# tests/xcheck/icarus.patch rewrites those lines into equivalent forms in the copy; rtl/ is
+# simulated as it is otherwise.
 rm -rf "$out/rtl"
 mkdir -p "$out/rtl"
 cp rtl/*.sv "$out/rtl/"

@@ -57,7 +57,8 @@ MODULES = $(shell sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $(addprefix $(ROOT)/r
 RENAME = $(foreach module,$(MODULES),-e 's/\b$(module)\b/$(module)_frozen/g')
 
 # A proof passes only on ABC's line "Networks are equivalent"; any other end, a time-out included, fails.
-# The bad case must end on "Networks are NOT EQUIVALENT", and make then exits with 2.
+# The bad case passes only when ABC ends on "Networks are not equivalent", which it prints in capitals
+# after its last engine and in lower case when its first bounded search finds the counterexample.
 .PHONY: prove bad all all-bad FORCE
 prove: $(WORK)/prove/miter.aig
 	timeout $(LIMIT) yosys-abc -c "read_aiger $<; fold; dprove" > $(WORK)/prove/abc.log 2>&1 || true
@@ -68,8 +69,8 @@ prove: $(WORK)/prove/miter.aig
 bad: $(WORK)/bad/miter.aig
 	timeout $(LIMIT) yosys-abc -c "read_aiger $<; fold; dprove" > $(WORK)/bad/abc.log 2>&1 || true
 	@cat $(WORK)/bad/abc.log | grep -v "^ABC command line" | tail -n 4
-	@if grep -q "^Networks are NOT EQUIVALENT" $(WORK)/bad/abc.log; then \
-	  echo "clock_gating $(UNIT): bad case FAILS as planted"; exit 2; \
+	@if grep -qi "^Networks are not equivalent" $(WORK)/bad/abc.log; then \
+	  echo "clock_gating $(UNIT): bad case FAILS as planted"; \
 	else echo "clock_gating $(UNIT): bad case gave no counterexample"; exit 1; fi
 
 all:
@@ -77,8 +78,7 @@ all:
 
 all-bad:
 	@for unit in $(UNITS); do \
-	  if [ -f $(HERE)/bad_$$unit.patch ]; then status=0; $(MAKE) --no-print-directory UNIT=$$unit bad || status=$$?; \
-	    test $$status -eq 2 || exit 1; \
+	  if [ -f $(HERE)/bad_$$unit.patch ]; then $(MAKE) --no-print-directory UNIT=$$unit bad || exit 1; \
 	  else echo "clock_gating: no bad case for $$unit"; exit 1; fi; \
 	done
 

@@ -4,6 +4,7 @@ module regs_strobes_miter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        req,
   input  logic [9:0]  req_addr,
   input  logic [31:0] req_wdata,
@@ -50,7 +51,7 @@ module regs_strobes_miter #(
 
   // CURRENT
   vcap_regs #(.TAPS(TAPS)) u_current (
-    .clk, .rst_n, .req, .req_addr, .req_wdata, .req_strb, .req_write,
+    .clk, .rst_n, .test_mode, .req, .req_addr, .req_wdata, .req_strb, .req_write,
     .ack          (current_out[0]),
     .resp_rdata   (current_out[32:1]),
     .resp_err     (current_out[33]),
@@ -84,5 +85,18 @@ module regs_strobes_miter #(
   always_comb begin
     outputs_equal: assert (frozen_out == current_out);
   end
+
+endmodule
+
+// The clock gate is held open. SBY steps every flop of a one-clock design in every cycle, so a gate
+// could not close here anyway, and the gate enables are proven by the clock-gating equivalence proof.
+module vcap_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  assign gclk = clk;
 
 endmodule
