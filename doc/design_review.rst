@@ -437,3 +437,59 @@ Four findings were reported.
      - Fixed. The specification (Clock tree) describes the designed tree,
        and the comment now counts 0.025 ns for each 100 um.
      - reading of the specification change
+
+Clock gating
+------------
+
+Release 1.2 gates the clocks of the configuration and per-line registers
+(specification, Clock gating). Before any of it was written in RTL, the
+gating plan of every unit was read against the requirements, the
+specification and the frozen RTL by a reviewer who had no part in it. The
+reviewer checked each plan's table of assignments against the code for
+every reset alone, a channel disabled mid-line, refused writes, BIST start
+and stop, scan shift and ``CTRL.CLOCK_ON`` set and cleared in traffic, and
+timed the enables on release 1.1's database at the slow corner. No register
+was found that changes while its gate is closed. Two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - GR-1
+     - serious
+     - Each lane's position gate opened on ``second & arrive_differs``, a
+       45-bit compare of the selected context with the early registers.
+       On release 1.1's database the context select reaches those
+       registers at 7.78 ns (lane 0) and 7.92 ns (lane 1) at the slow
+       corner, and the compare adds 1.07 ns with ideal wires, while the
+       gates' clock pins lead their registers by 0.84 to 0.88 ns, so the
+       enable is required at 9.06 ns. It would arrive with 0.1 to 0.2 ns
+       left before any wire. A late enable keeps the early registers at the
+       previous channel's step and positions, and that slot is filtered at
+       the wrong phase.
+     - The compare is made a cycle early from ``access_chan``, which in a
+       first half equals the next cycle's ``arrive_chan``, and registered.
+       The enable starts at flops.
+     - ``make -C tests/cases/clock_gating prove UNIT=lane``; the
+       gating setup slack of ``u_lane_*.u_position_gate`` at the slow
+       corner in sign-off's slack on the first gated run
+   * - GR-2
+     - minor
+     - ``irq[9:0]``, ``mbist_done`` and ``mbist_fail`` drive their ports
+       from their flops, and the plans put them behind gates. The tree
+       lands a gated branch on the register mean, 0.040 ns above the port
+       registers' mean, and release 1.1's gated registers land from
+       -0.209 to +0.152 ns of it, so these flops could sit 0.19 ns from the
+       port mean (0.25 ns allowed) instead of 0.06 ns. The BIST branch
+       would also span 1,187 x 1,194 um.
+     - Every port register stays on the free clock: ``irq``, ``mbist_done``,
+       ``mbist_fail`` and the AXI address channel's port registers. The BIST
+       select flops stay off the BIST gate.
+     - ``make check-tree-placed`` on the first gated placement and
+       global route, and ``make check-tree`` on its final layout, both
+       corners

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import os
 import sys
 
@@ -35,6 +36,46 @@ def owner(group):
     raise InputError("no module owns register group %s" % group)
 
 
+def gate_name(gate):
+    return re.sub(r"\.u_gate$", "", re.sub(r"_\d+(?=\.)", "_*", re.sub(r"\[\d+\]", "[*]", gate)))
+
+
+def candidates(runs, workload, idle_toggles, smallest):
+    selecting = runs[workload]
+    leaf_share = {row["instance"]: total(row) / row["sinks"] for row in selecting["cells"] if row["sinks"] > 0}
+    activity = {}
+    for name, run in runs.items():
+        for row in run["sinks"]:
+            if row["kind"] == "register":
+                activity.setdefault(row["instance"], {})[name] = row
+
+    groups = {}
+    for row in selecting["sinks"]:
+        if row["kind"] == "register" and row["clock"] == "core_clk":
+            groups.setdefault(family(row["instance"]), []).append(row)
+
+    found = []
+    for name, rows in groups.items():
+        clock = sum(row["clock_activity"] for row in rows) / len(rows)
+        outputs = [row["output_activity"] for row in rows if row["output_activity"] != "-"]
+        if not outputs or clock < FULL_RATE:
+            continue
+        toggles = sum(outputs) / len(outputs)
+        if toggles >= idle_toggles or len(rows) < smallest:
+            continue
+        rates = []
+        for workload in WORKLOADS:
+            values = [activity[row["instance"]][workload]["output_activity"] for row in rows]
+            values = [value for value in values if value != "-"]
+            rates.append(sum(values) / len(values) if values else 0.0)
+        pins = sum_of(rows, "clock_pin_internal_w")
+        leaves = sum(leaf_share.get(row["driver"], 0.0) for row in rows)
+        still = len([row for row in rows if row["output_activity"] == 0.0])
+        found.append((owner(name), -(pins + leaves), name, len(rows), still, rates, pins, leaves))
+
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Clock gating candidates: register groups clocked every cycle whose outputs rarely toggle")
@@ -43,46 +84,17 @@ def main():
     parser.add_argument("--idle-toggles", type=float, default=0.01,
                         help="output toggles per cycle under which a group is a candidate (default 0.01)")
     parser.add_argument("--smallest", type=int, default=1, help="fewest flops in a listed group (default 1)")
+    parser.add_argument("--after", help="folder of the same four runs on a later design: each group's gate there, "
+                                        "and the groups that are still candidates")
     arguments = parser.parse_args()
     try:
         runs = {name: read_run(os.path.join(arguments.folder, name)) for name in WORKLOADS}
-        selecting = runs[arguments.workload]
-        leaf_share = {row["instance"]: total(row) / row["sinks"] for row in selecting["cells"] if row["sinks"] > 0}
         gates = [row for row in runs["virus"]["cells"] if row["role"] == "clock gate"]
         if not gates:
             raise InputError("the virus run has no clock gate")
         gate_cost = sum(total(row) for row in gates) / len(gates)
 
-        activity = {}
-        for name, run in runs.items():
-            for row in run["sinks"]:
-                if row["kind"] == "register":
-                    activity.setdefault(row["instance"], {})[name] = row
-
-        groups = {}
-        for row in selecting["sinks"]:
-            if row["kind"] == "register" and row["clock"] == "core_clk":
-                groups.setdefault(family(row["instance"]), []).append(row)
-
-        found = []
-        for name, rows in groups.items():
-            clock = sum(row["clock_activity"] for row in rows) / len(rows)
-            outputs = [row["output_activity"] for row in rows if row["output_activity"] != "-"]
-            if not outputs or clock < FULL_RATE:
-                continue
-            toggles = sum(outputs) / len(outputs)
-            if toggles >= arguments.idle_toggles or len(rows) < arguments.smallest:
-                continue
-            rates = []
-            for workload in WORKLOADS:
-                values = [activity[row["instance"]][workload]["output_activity"] for row in rows]
-                values = [value for value in values if value != "-"]
-                rates.append(sum(values) / len(values) if values else 0.0)
-            pins = sum_of(rows, "clock_pin_internal_w")
-            leaves = sum(leaf_share.get(row["driver"], 0.0) for row in rows)
-            still = len([row for row in rows if row["output_activity"] == 0.0])
-            found.append((owner(name), -(pins + leaves), name, len(rows), still, rates, pins, leaves))
-
+        found = candidates(runs, arguments.workload, arguments.idle_toggles, arguments.smallest)
         found.sort()
         rows = []
         for module, _, name, count, still, rates, pins, leaves in found:
@@ -107,6 +119,27 @@ def main():
                         "%.3f" % (sum(entry[3] for entry in modules.values()) * 1e3)])
         print(table(["module", "groups", "flops", "never toggle", "clock pins and leaf share mW"], summary))
         print()
+        if arguments.after:
+            later = {name: read_run(os.path.join(arguments.after, name)) for name in WORKLOADS}
+            clocks = {}
+            for row in later[arguments.workload]["sinks"]:
+                if row["kind"] == "register":
+                    clocks.setdefault(family(row["instance"]), set()).add(
+                        "free clock" if row["gate"] == "-" else gate_name(row["gate"]))
+            rows = []
+            for module, _, name, count, still, rates, pins, leaves in found:
+                rows.append([module, name, count, ", ".join(sorted(clocks.get(name, {"not in the later netlist"})))])
+            print(table(["module", "register group", "flops", "clock in the later design"], rows))
+            print()
+            remaining = candidates(later, arguments.workload, arguments.idle_toggles, arguments.smallest)
+            print("Candidates before: %d groups, %d flops; after: %d groups, %d flops"
+                  % (len(found), sum(item[3] for item in found), len(remaining), sum(item[3] for item in remaining)))
+            rows = [[module, name, count, still] + ["%.4f" % rate for rate in rates]
+                    + ["%.3f" % (pins * 1e3), "%.3f" % (leaves * 1e3)]
+                    for module, _, name, count, still, rates, pins, leaves in sorted(remaining)]
+            if rows:
+                print(table(header, rows))
+            print()
         print("Mean cost of one clock gate, clocked in every cycle (virus run): %.4f mW over %d gates"
               % (gate_cost * 1e3, len(gates)))
     except InputError as error:

@@ -8,6 +8,7 @@ ROOT := $(abspath $(HERE)/../../..)
 OUT ?= build/clock_gating
 FROZEN ?= 1338017
 UNIT ?= regs
+BAD ?= $(HERE)/bad_$(UNIT).patch
 export WORK := $(abspath $(if $(filter /%,$(OUT)),$(OUT),$(ROOT)/$(OUT)))/$(UNIT)
 
 # UNITS
@@ -59,7 +60,7 @@ RENAME = $(foreach module,$(MODULES),-e 's/\b$(module)\b/$(module)_frozen/g')
 # A proof passes only on ABC's line "Networks are equivalent"; any other end, a time-out included, fails.
 # The bad case passes only when ABC ends on "Networks are not equivalent", which it prints in capitals
 # after its last engine and in lower case when its first bounded search finds the counterexample.
-.PHONY: prove bad all all-bad FORCE
+.PHONY: prove bad all all-bad mutants FORCE
 prove: $(WORK)/prove/miter.aig
 	timeout $(LIMIT) yosys-abc -c "read_aiger $<; fold; dprove" > $(WORK)/prove/abc.log 2>&1 || true
 	@cat $(WORK)/prove/abc.log | grep -v "^ABC command line" | tail -n 4
@@ -82,6 +83,14 @@ all-bad:
 	  else echo "clock_gating: no bad case for $$unit"; exit 1; fi; \
 	done
 
+# Mutants of the gate enables that the bench lets through, each one a bad case of its unit
+# (mutant_NUMBER_UNIT.patch, numbered as in sign-off's draw).
+mutants:
+	@for patch in $(HERE)/mutant_*.patch; do \
+	  unit=$$(basename $$patch .patch | sed 's/^mutant_[0-9]*_//'); \
+	  $(MAKE) --no-print-directory UNIT=$$unit BAD=$$patch bad || exit 1; \
+	done
+
 # FROZEN COPY
 $(WORK)/frozen/done: FORCE
 	@mkdir -p $(@D)
@@ -96,7 +105,7 @@ $(WORK)/prove/current.done: FORCE
 	@for file in $(FILES); do cp $(ROOT)/rtl/$$file $(@D)/$$file; done
 	@touch $@
 
-$(WORK)/bad/current.done: $(HERE)/bad_$(UNIT).patch FORCE
+$(WORK)/bad/current.done: $(BAD) FORCE
 	@mkdir -p $(@D)
 	@for file in $(FILES); do cp $(ROOT)/rtl/$$file $(@D)/$$file; done
 	patch -s -d $(@D) -p2 < $<
