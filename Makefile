@@ -96,7 +96,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/4_1_global.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/3_pdn.odb)
+	$(call stamp,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/3_pdn.odb)
 
 $(BUILD)/4_1_global.odb: $(BUILD)/4_1_global.sha256
 	$(call openroad_stage,4_1_global,place)
@@ -271,6 +271,18 @@ check-bad-cases:
 	@grep -q "burst buffer 1 (u_packer_1.u_buffer.u_macro) is R0, planned MX" build/floorplan_bad.log
 	@grep -q "u_fifo_0.u_sram.u_macro: rows reach within 2.0 um of its north edge" build/floorplan_bad.log
 	@grep -q "VDD has 0 pins on the north edge, planned 3" build/floorplan_bad.log
+	@python3 scripts/check_floorplan.py --only spares tests/cases/spares_bad/vcap.def > build/spares_bad.log 2>&1; \
+	  test $$? -eq 1
+	@grep -q "spares: tile row 0, y 0 to 150 um: 3 groups, planned 4" build/spares_bad.log
+	@grep -q "spare_2_0 lacks its flop_1 (sg13g2_dfrbpq_1)" build/spares_bad.log
+	@grep -q "tile 2, 0 (x 300.0 to 450.0, y 0.0 to 149.9 um) has no whole spare group, planned one" build/spares_bad.log
+	@grep -q "spare_0_2_inv at (95.68, 374.22) um lies in the halo of u_fifo_0.u_sram.u_macro" build/spares_bad.log
+	@grep -q "spare_0_2_buf4 at (95.68, 381.78) um is off the rows" build/spares_bad.log
+	@grep -q "spare_3_1_nand2_1/B is unconnected, planned tied low" build/spares_bad.log
+	@grep -q "spare_1_0_inv/Y drives 1 load outside the spares, for example u_regs.enable_q/D" build/spares_bad.log
+	@grep -q "spare_3_0_flop_0/CLK is on the clock net core_clk" build/spares_bad.log
+	@grep -q "spare_1_0_flop_1 is in a scan chain" build/spares_bad.log
+	@grep -q "BIST controller (u_mbist): 7 groups of its own, planned 8" build/spares_bad.log
 	@python3 scripts/check_tm2_spacing.py tests/cases/tm2_bad/vcap.def > build/tm2_bad.log 2>&1; test $$? -eq 1
 	@scripts/xcheck.sh --bad > build/xcheck_bad.log 2>&1; test $$? -eq 1
 	@grep -q "mbist_fail is unknown" build/xcheck_bad.log
@@ -328,7 +340,7 @@ check-bad-cases:
 	@grep -q 'line 8: invalid command name "expr"' build/handoff_sdc_bad.log
 	@grep -q "line 10: set_driving_cell names a path of this machine" build/handoff_sdc_bad.log
 	@$(MAKE) --no-print-directory bench-bad
-	@echo "check-bad-cases: floorplan, TopMetal2, X, clock tree, power, scan shift, IR map, IR hot spot, current density, timing correlation, BIST fault and hand-off view checks and the bench fail on their bad cases"
+	@echo "check-bad-cases: floorplan, spare cell, TopMetal2, X, clock tree, power, scan shift, IR map, IR hot spot, current density, timing correlation, BIST fault and hand-off view checks and the bench fail on their bad cases"
 
 # BENCH BUILD
 # One Verilator build serves bench-bad and bench-assert, with the assertions compiled in. Flops and
@@ -401,6 +413,13 @@ bench-assert: $(BENCH_BUILD)/vcap_tb
 	if [ $$status -eq 0 ]; then echo "bench-assert: $$runs runs from random start states, no assertion fired"; fi; \
 	exit $$status
 
+# CLOCK GATING PROOFS
+# Every gated unit against its frozen version, each proof's bad case, and the enable mutants that
+# the bench lets through (tests/cases/clock_gating).
+.PHONY: prove-gating
+prove-gating:
+	taskset -c $(CPUS) $(MAKE) --no-print-directory -C tests/cases/clock_gating all all-bad mutants OUT=$(abspath build/clock_gating)
+
 # Four-state simulation: no control output unknown after reset
 xcheck:
 	scripts/xcheck.sh
@@ -414,6 +433,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) check-bad-cases
 	$(MAKE) bench-assert
+	$(MAKE) prove-gating
 
 # GDS
 # Streamed with KLayout from the final DEF, with the kit's cell and SRAM layouts merged.
@@ -484,7 +504,7 @@ check-scan: $(BUILD)/final.odb
 
 check-final-floorplan: $(BUILD)/final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/4_1_global.odb --only outline
-	python3 scripts/check_floorplan.py $(BUILD)/final.odb --only keepouts,pins,pin_flops,macros,layers,taps,chains
+	python3 scripts/check_floorplan.py $(BUILD)/final.odb --only keepouts,pins,pin_flops,macros,layers,taps,chains,spares
 
 check-final-tm2: $(BUILD)/final.gds
 	python3 scripts/check_tm2_spacing.py $(BUILD)/final.gds --top vcap

@@ -32,6 +32,8 @@ foreach line [split $text "\n"] {
 # ENDPOINTS
 # Asynchronous inputs carry only a set_max_delay, which check_setup lists as a port without an
 # input delay and an unconstrained endpoint. Such a name passes if a bounded path reaches it.
+# Spare flops have their clock tied low. check_setup lists their clock pins as unclocked, and those
+# pass.
 proc bounded {direction name} {
   if {$direction eq "to"} {
     set objects [get_pins -quiet $name]
@@ -67,11 +69,14 @@ if {!$code} {
     if {[string match "*missing set_input_delay*" $finding] && [bounded from $name]} {
       continue
     }
+    if {[string match "*unclocked register*" $finding] && [string match spare_*_flop_*/CLK $name]} {
+      continue
+    }
     lappend unbounded($finding) $name
   }
   foreach finding [array names unbounded] {
     set names $unbounded($finding)
-    if {[llength $names] > 0 || ![regexp {unconstrained endpoints|missing set_input_delay} $finding]} {
+    if {[llength $names] > 0 || ![regexp {unconstrained endpoints|missing set_input_delay|unclocked register} $finding]} {
       fail "$mode check_setup: $finding [lrange $names 0 9]"
     }
   }

@@ -318,12 +318,19 @@ foreach row $register_rows {
 close $sinks_file
 
 # RUN SUMMARY
+# Spare flops have no clock and are not counted among the registers.
+set register_count 0
+foreach cell [all_registers -cells] {
+  if {![string match spare_* [get_full_name $cell]]} {
+    incr register_count
+  }
+}
 set design_path $out/design.tsv
 set design_file [open $design_path w]
 puts $design_file "key\tvalue"
 foreach {key value} [list workload $workload database [file normalize $database] sdc $sdc \
   saif [file normalize $saif] parasitics $parasitics spef [expr {$spef eq "" ? "-" : [file normalize $spef]}] \
-  annotated_pins $annotated pins $pins held_pins $held registers [llength [all_registers -cells]]] {
+  annotated_pins $annotated pins $pins held_pins $held registers $register_count] {
   puts $design_file "$key\t$value"
 }
 dict for {clock_name period} $periods {

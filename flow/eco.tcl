@@ -206,10 +206,11 @@ repair_timing -hold -hold_margin 0.05
 report_slack "repaired"
 
 # LEGALIZATION
-# Cells that were there before stay locked while the new and resized ones are legalized.
+# Cells that were there before stay locked while the new and resized ones are legalized. Spare
+# cells are dont_touch and keep their FIRM status, which the unlocking below would lose.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![$inst isDoNotTouch] && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
   }
 }

@@ -85,6 +85,9 @@ foreach entry $second_stages {
 # nearly evenly and leaves room for repair and the clock tree.
 global_placement -density 0.5 -timing_driven -skip_io
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN STITCHING
 set stitch_script flow/scan_stitch.tcl
 if {![file exists $stitch_script]} {

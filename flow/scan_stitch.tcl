@@ -106,9 +106,10 @@ foreach inst [$block getInsts] {
   set domain([$inst getName]) $root
   lappend flops $inst
 }
+# Spare flops stay off the chains.
 foreach register [all_registers -edge_triggered] {
   set inst [sta::sta_to_db_inst $register]
-  if {![[$inst getMaster] isBlock] && ![info exists domain([$inst getName])]} {
+  if {![[$inst getMaster] isBlock] && ![info exists domain([$inst getName])] && ![string match spare_* [$inst getName]]} {
     error "scan_stitch: [$inst getName] is a flip-flop without a scan input; run scan_replace.tcl first"
   }
 }

@@ -57,8 +57,10 @@ set_propagated_clock [all_clocks]
 # shows up as a sink without an arrival.
 set macro_clock_pin A_CLK
 set sinks {}
+# Spare flops have their clock tied low and are no sinks.
 foreach pin [all_registers -clock_pins] {
-  if {![string match RM_IHPSG13_1P_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match RM_IHPSG13_1P_* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
     lappend sinks $pin register
   }
 }

@@ -9,7 +9,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty
 
-GROUPS = ["outline", "keepouts", "pins", "pin_flops", "macros", "layers", "taps", "chains"]
+GROUPS = ["outline", "keepouts", "pins", "pin_flops", "macros", "layers", "taps", "chains", "spares"]
 
 # FLOORPLAN TARGETS
 UTILIZATION = (53.0, 3.0)       # percent of the core, cells and macros, scan flops at their functional size
@@ -40,6 +40,20 @@ TAP_TOLERANCE_UM = 25.0                   # a net's pin stands beside the site, 
 CHAIN_CLOCKS = ["core_clk"] * 8 + ["pclk"]
 ASYNCHRONOUS_PORTS = re.compile(r"vid_clk\b|vid_data\b|rst_n$|presetn$|mbist_en$")
 STATIC_PORTS = re.compile(r"test_mode$|scan_en$")
+
+# SPARE CELL TARGETS
+SPARE_REACH_UM = 300.0          # wire that the weakest spare output drives, twice the tile pitch
+SPARE_UNITS = [("regs", "u_regs", "register file"), ("mbist", "u_mbist", "BIST controller")]
+SPARE_UNIT_GROUPS = 8           # each unit's own groups, near the median of its flops
+SPARE_HALO_UM = (4.8, 7.56)     # rows end this far beside a macro and above and below it
+SPARE_LOWER = [("flop_0", "sg13g2_dfrbpq_1"), ("tiehi", "sg13g2_tiehi"), ("tielo", "sg13g2_tielo"),
+               ("flop_1", "sg13g2_dfrbpq_1")]
+SPARE_UPPER = [("nand2_0", "sg13g2_nand2_1"), ("nand2_1", "sg13g2_nand2_1"), ("nor2_0", "sg13g2_nor2_1"),
+               ("nor2_1", "sg13g2_nor2_1"), ("and2_0", "sg13g2_and2_1"), ("and2_1", "sg13g2_and2_1"),
+               ("or2_0", "sg13g2_or2_1"), ("or2_1", "sg13g2_or2_1"), ("mux2", "sg13g2_mux2_1"),
+               ("inv", "sg13g2_inv_1"), ("buf4", "sg13g2_buf_4")]
+SPARE_ROLES = dict(SPARE_LOWER + SPARE_UPPER)
+SPARE_NAME = re.compile(r"(spare_(?:\d+_\d+|[a-z]+_\d+))_(%s)$" % "|".join(SPARE_ROLES))
 
 
 def plain(name):
@@ -470,7 +484,7 @@ def check_chains(design):
     plain_flops = []
     for inst in design.block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.findMTerm("CLK") is None:
+        if master.isBlock() or master.findMTerm("CLK") is None or SPARE_NAME.match(inst.getName()):
             continue
         if master.findMTerm("SCD") is not None:
             flops.append(inst)
@@ -559,6 +573,250 @@ def check_chains(design):
         len(lengths), ", ".join(map(str, lengths)), len(stages))
 
 
+# SPARE CELLS
+def free_spans(design):
+    """Free row spans by row bottom, after every blockage, partial ones included."""
+    spans = {}
+    for row in design.block.getRows():
+        box = row.getBBox()
+        spans.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+    for blockage in design.block.getBlockages():
+        x0, y0, x1, y1 = box_tuple(blockage.getBBox())
+        for y, row_spans in spans.items():
+            cut = []
+            for a, b in row_spans:
+                if y >= y1 or y + design.row_height <= y0 or b <= x0 or a >= x1:
+                    cut.append((a, b))
+                    continue
+                if a < x0:
+                    cut.append((a, x0))
+                if b > x1:
+                    cut.append((x1, b))
+            spans[y] = cut
+    return spans
+
+
+def slot_exists(design, spans, width, window):
+    """Whether a group of two rows fits inside the window on free spans."""
+    x0, y0, x1, y1 = window
+    site = design.site_width
+    for y, lower in spans.items():
+        upper = spans.get(y + design.row_height)
+        if upper is None or y < y0 or y + 2 * design.row_height > y1:
+            continue
+        for a, b in lower:
+            for c, d in upper:
+                start = max(a, c, x0)
+                start = design.core.xMin() + math.ceil((start - design.core.xMin()) / site) * site
+                if min(b, d, x1) - start >= width:
+                    return True
+    return False
+
+
+def check_spares(design):
+    failures = []
+    database = design.block.getDataBase()
+    units = design.units
+    core = design.core
+    first_row = design.block.getRows()[0]
+    design.row_height = first_row.getBBox().dy()
+    design.site_width = first_row.getSite().getWidth()
+
+    def um_x(value):
+        return design.um(value - core.xMin())
+
+    def um_y(value):
+        return design.um(value - core.yMin())
+
+    groups = {}
+    for inst in design.block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+    if not groups:
+        return ["the design has no spare cells"], ""
+
+    # Cells of each group, their masters and their status
+    complete = set()
+    for name, cells in sorted(groups.items()):
+        whole = True
+        for role, master in SPARE_ROLES.items():
+            inst = cells.get(role)
+            if inst is None:
+                failures.append("%s lacks its %s (%s)" % (name, role, master))
+                whole = False
+            elif inst.getMaster().getName() != master:
+                failures.append("%s is a %s, planned %s" % (inst.getName(), inst.getMaster().getName(), master))
+                whole = False
+        if whole:
+            complete.add(name)
+        for inst in cells.values():
+            if inst.getPlacementStatus() != "FIRM":
+                failures.append("%s is %s, planned FIXED" % (inst.getName(), inst.getPlacementStatus()))
+            if not design.is_def and not inst.isDoNotTouch():
+                failures.append("%s is not dont_touch" % inst.getName())
+
+    # Ties, loads, clocks and chains
+    spare_names = {inst.getName() for cells in groups.values() for inst in cells.values()}
+    for name, cells in sorted(groups.items()):
+        for role, inst in sorted(cells.items()):
+            cell = design.cell(inst)
+            tie = cell is not None and liberty.tie_value(cell) is not None
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = "%s/%s" % (inst.getName(), iterm.getMTerm().getName())
+                net = iterm.getNet()
+                if tie and net is not None and not design.is_def and not net.isDoNotTouch():
+                    failures.append("net %s of %s is not dont_touch" % (net.getName(), pin))
+                if iterm.isInputSignal():
+                    driver = design.driver(net)
+                    source = design.cell(driver.getInst()) if driver is not None and hasattr(driver, "getInst") else None
+                    value = liberty.tie_value(source) if source is not None else None
+                    wanted = 1 if iterm.getMTerm().getName() == "RESET_B" else 0
+                    if net is None:
+                        failures.append("%s is unconnected, planned tied %s" % (pin, "high" if wanted else "low"))
+                    elif value is None:
+                        failures.append("%s is driven by %s, not a tie cell" % (pin, plain(driver.getInst().getName())
+                                        if hasattr(driver, "getInst") else "port %s" % plain(driver.getName())
+                                        if driver is not None else "nothing"))
+                    elif value != wanted:
+                        failures.append("%s is tied %s, planned %s" % (pin, "high" if value else "low",
+                                                                         "high" if wanted else "low"))
+                    if iterm.getMTerm().getName() == "CLK" and net is not None and net.getSigType() == "CLOCK":
+                        failures.append("%s is on the clock net %s" % (pin, plain(net.getName())))
+                    if iterm.getMTerm().getName() == "SCD" and net is not None:
+                        failures.append("%s is in a scan chain" % inst.getName())
+                elif iterm.isOutputSignal() and net is not None:
+                    loads = [load for load in net.getITerms() if load.isInputSignal()] + \
+                            [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+                    if tie:
+                        loads = [load for load in loads if not hasattr(load, "getInst") or
+                                 load.getInst().getName() not in spare_names]
+                    scan = [load for load in loads if hasattr(load, "getInst") and load.getMTerm().getName() == "SCD"]
+                    if scan and not tie:
+                        failures.append("%s is in a scan chain" % inst.getName())
+                    elif loads:
+                        first = loads[0]
+                        failures.append("%s drives %d load%s outside the spares, for example %s" % (
+                            pin, len(loads), "" if len(loads) == 1 else "s", plain(
+                                "%s/%s" % (first.getInst().getName(), first.getMTerm().getName())
+                                if hasattr(first, "getInst") else "port " + first.getName())))
+
+    # Rows, halos and keep-outs
+    rows = [box_tuple(row.getBBox()) for row in design.block.getRows()]
+    keepouts = [box_tuple(blockage.getBBox()) for blockage in design.block.getBlockages()]
+    halo_x, halo_y = (int(round(value * units)) for value in SPARE_HALO_UM)
+    halos = []
+    for inst in design.block.getInsts():
+        if inst.getMaster().isBlock():
+            x0, y0, x1, y1 = box_tuple(inst.getBBox())
+            halos.append((inst.getName(), (x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)))
+    for name, cells in sorted(groups.items()):
+        for inst in cells.values():
+            box = box_tuple(inst.getBBox())
+            if not any(row[0] <= box[0] and box[2] <= row[2] and row[1] <= box[1] and box[3] <= row[3] for row in rows):
+                failures.append("%s at (%.2f, %.2f) um is off the rows" % (inst.getName(), um_x(box[0]), um_y(box[1])))
+            for macro, halo in halos:
+                if overlaps(box, halo):
+                    failures.append("%s at (%.2f, %.2f) um lies in the halo of %s" %
+                                    (inst.getName(), um_x(box[0]), um_y(box[1]), plain(macro)))
+            for keepout in keepouts:
+                if overlaps(box, keepout):
+                    failures.append("%s at (%.2f, %.2f) um lies in the keep-out (%.1f, %.1f) to (%.1f, %.1f) um" %
+                                    (inst.getName(), um_x(box[0]), um_y(box[1]), um_x(keepout[0]), um_y(keepout[1]),
+                                     um_x(keepout[2]), um_y(keepout[3])))
+
+    # Grid: one group a tile wherever a group fits
+    pitch = SPARE_REACH_UM / 2 * units
+    columns = max(1, round(core.dx() / pitch))
+    tile_rows = max(1, round(core.dy() / pitch))
+    tile_width = core.dx() / columns
+    tile_height = core.dy() / tile_rows
+    width = max(sum(database.findMaster(master).getWidth() for _, master in cells)
+                for cells in (SPARE_LOWER, SPARE_UPPER))
+    spans = free_spans(design)
+    lines = []
+    planned_total = found_total = 0
+    for row in range(tile_rows):
+        planned = found = 0
+        for column in range(columns):
+            window = (core.xMin() + column * tile_width, core.yMin() + row * tile_height,
+                      core.xMin() + (column + 1) * tile_width, core.yMin() + (row + 1) * tile_height)
+            name = "spare_%d_%d" % (column, row)
+            wanted = slot_exists(design, spans, width, window)
+            planned += wanted
+            if name in complete:
+                found += 1
+                if not all(window[0] <= inst.getBBox().xMin() and inst.getBBox().xMax() <= window[2] and
+                           window[1] <= inst.getBBox().yMin() and inst.getBBox().yMax() <= window[3]
+                           for inst in groups[name].values()):
+                    failures.append("%s lies outside its tile, x %.1f to %.1f and y %.1f to %.1f um" %
+                                    (name, um_x(window[0]), um_x(window[2]), um_y(window[1]), um_y(window[3])))
+            elif wanted:
+                failures.append("tile %d, %d (x %.1f to %.1f, y %.1f to %.1f um) has no whole spare group, planned one"
+                                % (column, row, um_x(window[0]), um_x(window[2]), um_y(window[1]), um_y(window[3])))
+        lines.append("tile row %d, y %.0f to %.0f um: %d groups, planned %d" %
+                     (row, design.um(row * tile_height), design.um((row + 1) * tile_height), found, planned))
+        planned_total += planned
+        found_total += found
+    unknown = [name for name in groups if re.fullmatch(r"spare_(\d+)_(\d+)", name) and
+               not (int(name.split("_")[1]) < columns and int(name.split("_")[2]) < tile_rows)]
+    for name in sorted(unknown):
+        failures.append("%s names no tile of the %d x %d grid" % (name, columns, tile_rows))
+
+    # Denser regions: more groups within reach of the median of each unit's flops
+    def group_centre(name):
+        boxes = [box_tuple(inst.getBBox()) for inst in groups[name].values()]
+        return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    reach = SPARE_REACH_UM * units
+    for label, prefix, title in SPARE_UNITS:
+        xs, ys = [], []
+        for inst in design.block.getInsts():
+            master = inst.getMaster()
+            if plain(inst.getName()).startswith(prefix + ".") and master.findMTerm("CLK") is not None and \
+                    master.findMTerm("Q") is not None:
+                x, y = center(inst.getBBox())
+                xs.append(x)
+                ys.append(y)
+        if not xs:
+            failures.append("no flops of the %s (%s) to find its spares by" % (title, prefix))
+            continue
+        median = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
+        extra = within = 0
+        for name in sorted(complete):
+            x, y = group_centre(name)
+            distance = abs(x - median[0]) + abs(y - median[1])
+            within += distance <= reach
+            if not re.fullmatch(r"spare_%s_\d+" % label, name):
+                continue
+            if distance > reach:
+                failures.append("%s is %.0f um from the median of the %s's flops, beyond the %.0f um reach" %
+                                (name, design.um(distance), title, SPARE_REACH_UM))
+            else:
+                extra += 1
+        if extra < SPARE_UNIT_GROUPS:
+            failures.append("%s (%s): %d groups of its own, planned %d" % (title, prefix, extra, SPARE_UNIT_GROUPS))
+        lines.append("%s (%s), flops' median at (%.0f, %.0f) um: %d groups of its own, planned %d, and %d groups in "
+                     "all within %.0f um" % (title, prefix, um_x(median[0]), um_y(median[1]), extra, SPARE_UNIT_GROUPS,
+                                             within, SPARE_REACH_UM))
+        found_total += extra
+        planned_total += SPARE_UNIT_GROUPS
+
+    for line in lines:
+        print("spares: " + line)
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for cells in groups.values() for inst in cells.values())
+    summary = "%d of %d planned groups, %d cells, %.0f um2 (%.2f %% of the core)%s" % (
+        found_total, planned_total, len(spare_names), area / units / units, 100.0 * area / (core.dx() * core.dy()),
+        ", dont_touch not checked: a DEF does not carry it" if design.is_def else "")
+    if failures:
+        print("spares: " + summary)
+    return failures, summary
+
+
 # DATABASE
 def open_block(path):
     import odb
@@ -599,6 +857,7 @@ def main():
         print("FAIL floorplan: the kit's Liberty %s is missing (PDK_ROOT)" % library)
         return 1
     design = Design(open_block(arguments.database), liberty.read_cells(library))
+    design.is_def = not arguments.database.endswith(".odb")
 
     failed = 0
     for group in chosen:

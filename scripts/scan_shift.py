@@ -16,6 +16,7 @@ PERIOD_NS = 40
 Q_DELAY_NS = 0.1                 # on every storage output, so no flop sees a neighbour's new value on the same edge
 SHIFT_INPUTS = {"test_mode": 1, "scan_en": 1, "rst_n": 1, "presetn": 1, "mbist_en": 0}
 CLOCKS = ["core_clk", "pclk"]
+SPARE_FLOP = re.compile(r"spare_\w+_flop_\d+$")   # clock tied low, on no chain
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
@@ -300,7 +301,8 @@ def main():
     except RuntimeError as error:
         print("SCAN SHIFT FAIL: %s" % error)
         return 1
-    flops = [name for cell, name, _ in netlist.instances if any(kind == "ff" for kind, _, _ in cells[cell]["storage"])]
+    flops = [name for cell, name, _ in netlist.instances
+             if any(kind == "ff" for kind, _, _ in cells[cell]["storage"]) and not SPARE_FLOP.match(name)]
     chained = {name for chain in chains for name in chain}
     failed = False
     for chain, order in enumerate(chains):
