@@ -88,6 +88,25 @@ if {$root eq "NULL"} {
 set all_pins [registers_below [output_net $root]]
 puts "clock balance: [llength $all_pins] core_clk register clock pins"
 
+# Sizes aim at the mean of the ungated registers, as in flow/clock_tree.tcl.
+proc ungated_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend pins {*}[ungated_below [output_net $inst]]
+    } elseif {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+set target_pins [ungated_below [output_net $root]]
+puts "clock balance: [llength $target_pins] of them on the ungated tree"
+
 set taps {}
 set leaves {}
 set feeders {}
@@ -115,8 +134,10 @@ estimate_parasitics -global_routing
 puts "taps sized to [size_by_arrival $taps {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0]"
 puts "leaves sized to [size_by_arrival $leaves {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $leaf_slew_ns]"
 puts "local feeders sized to [size_by_arrival $feeders {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0]"
-set mean [mean_arrivals $all_pins]
-puts [format "clock balance: register mean %.3f ns slow on global routes" [dict get $mean slow]]
+set mean [mean_arrivals $target_pins]
+set all_mean [mean_arrivals $all_pins]
+puts [format "clock balance: ungated register mean %.3f ns, all registers %.3f ns slow on global routes" \
+  [dict get $mean slow] [dict get $all_mean slow]]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -77,11 +77,23 @@ proc sample {pins} {
 # Each entry is an instance and its members, each member a list of pins and a lead.
 # On global routes the parasitics are estimated once before the first call, since a second
 # estimate after an edit outside an incremental route stops with EST-0104.
+proc refresh_parasitics {} {
+  estimate_parasitics -$::clock_estimate
+}
+
+# Trying a master on a cell leaves the nets on that cell without their wire parasitics until the
+# next estimate, and a full estimate for each trial would take hours. So every cell of the pass is
+# first swapped out and back, and the register mean is taken in that state, the one in which the
+# trials are timed. With 138 gated branches the difference was up to 0.09 ns at the slow corner.
 proc size_by_arrival {entries masters slew_limit} {
-  if {$::clock_estimate eq "placement"} {
-    estimate_parasitics -placement
+  refresh_parasitics
+  foreach entry $entries {
+    set name [[lindex $entry 0] getName]
+    set master [[[lindex $entry 0] getMaster] getName]
+    replace_cell [get_cells $name] [expr {$master eq [lindex $masters 0] ? [lindex $masters 1] : [lindex $masters 0]}]
+    replace_cell [get_cells $name] $master
   }
-  set register_mean [mean_arrivals $::all_pins]
+  set register_mean [mean_arrivals $::target_pins]
   set resized {}
   set over 0
   foreach entry $entries {
@@ -123,5 +135,6 @@ proc size_by_arrival {entries masters slew_limit} {
   if {$over} {
     error "$over cells keep a slew over $slew_limit ns at their registers"
   }
+  refresh_parasitics
   return $resized
 }

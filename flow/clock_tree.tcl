@@ -409,6 +409,12 @@ foreach gate_clock $gates {
 }
 
 set all_pins [lmap sink $registers {string cat [[lindex $sink 2] getName] / [lindex $sink 3]}]
+
+# Gated branches and leaves aim at the mean of the ungated registers. Since release 1.2 three
+# quarters of the registers sit behind gates, and a target that counts them follows wherever the
+# branches land; the SRAM clock pins and the port registers hang on the ungated tree and must stay
+# near its arrival.
+set target_pins $all_pins
 foreach gate_clock $gates {
   lappend all_pins {*}[lindex [dict get $branches $gate_clock] 0]
 }
@@ -427,7 +433,7 @@ proc input_name {iterm} {
 
 # The arrival that each branch input needs, so that its sinks land on their target.
 proc branch_needs {} {
-  set mean [mean_arrivals $::all_pins]
+  set mean [mean_arrivals $::target_pins]
   set needs {}
   dict for {input branch} $::branches {
     lassign $branch pins lead
@@ -547,6 +553,8 @@ proc hook_feeders {report} {
         $feeder_name [llength $members] [$net getName] $distance $cost]
     }
   }
+  # The nets that changed have no wire parasitics until they are estimated again.
+  estimate_parasitics -placement
 }
 
 hook_feeders 0
@@ -594,7 +602,7 @@ puts "local feeders sized to [size_by_arrival $entries {sg13g2_buf_4 sg13g2_buf_
 
 
 # Where the branches land against their targets.
-set mean [mean_arrivals $all_pins]
+set mean [mean_arrivals $target_pins]
 set worst 0.0
 dict for {input branch} $branches {
   lassign $branch pins lead
@@ -604,8 +612,9 @@ dict for {input branch} $branches {
     set worst [expr {max($worst, abs($off))}]
   }
 }
-puts [format "register mean %.3f ns slow, %.3f ns fast; branches land within %.3f ns of their targets" \
-  [dict get $mean slow] [dict get $mean fast] $worst]
+set all_mean [mean_arrivals $all_pins]
+puts [format "ungated register mean %.3f ns slow, %.3f ns fast; branches land within %.3f ns of it; all registers %.3f ns slow, %.3f ns fast" \
+  [dict get $mean slow] [dict get $mean fast] $worst [dict get $all_mean slow] [dict get $all_mean fast]]
 
 set removed 0
 foreach inst [$block getInsts] {
