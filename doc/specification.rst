@@ -759,6 +759,419 @@ their own in the constraints.
      - 1
      - core_clk 120 MHz
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold configuration or per-line state sit behind clock gates,
+so that they get a clock edge only in a cycle in which they can change.
+Every gate is a ``vcap_clkgate`` (``sg13g2_slgcp_1``) placed by the RTL. Its
+enable is the OR of every condition under which a register behind it can
+change, and of ``clock_on`` (``CTRL.CLOCK_ON``), which holds every
+functional gate open for the virus workload. Its test enable is
+``test_mode``, so every gate is open in scan shift and capture. Every gated
+register keeps its own load enable, so the block behaves exactly the same
+with every gate open. Port registers (the AXI outputs, ``irq``,
+``mbist_done`` and ``mbist_fail``) stay on the free clock, so that the tree
+keeps their arrival near the port registers' mean. The enables come from
+flops or from a few gates after them, since a gate's clock pin is reached
+0.55 to 0.94 ns before its registers' pins.
+
+Release 1.1 had 66 gates (the coefficient rows, the contexts and the
+packers' data, write-data and line gates). Release 1.2 adds 72.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - new gates
+     - flops behind them
+   * - capture units and line FIFOs
+     - 40
+     - 1,790
+   * - register file
+     - 9
+     - 997
+   * - packers
+     - 14
+     - 490
+   * - AXI master and arbiter
+     - 4
+     - 277
+   * - lanes and BIST controller
+     - 5
+     - 296
+   * - all
+     - 72
+     - 3,850
+
+Each changed unit is proven cycle-identical at its outputs to its frozen
+version of 1338017, with each gate modelled by its enable
+(``tests/cases/clock_gating``).
+
+Capture and line FIFO
+^^^^^^^^^^^^^^^^^^^^^
+
+Each capture unit has three clock gates and each line FIFO has one, 40 gates
+in all. A gate serves the registers of one channel only, because every
+channel has its own events. The capture gates split the unit by how often its
+registers load: the eye tracker at a data transition, the code and word path
+once a symbol, and the line and field state a few times a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens when
+     - enable, ORed with ``clock_on``
+     - registers
+     - flops a unit
+   * - ``u_level_gate`` (capture)
+     - a data pin differs from its previous sample
+     - ``|(data_now ^ data_d1)``
+     - ``level`` of all eight bits
+     - 48
+   * - ``u_symbol_gate`` (capture)
+     - a symbol is sampled, a code or code status pulse is high, a header
+       or marker waits, or a line is padded
+     - ``symbol_strobe``, ``code_valid``, ``st_code_fixed``,
+       ``st_code_bad``, ``header_pending``, ``marker_pending``,
+       ``line_open & !taking``
+     - ``history1`` to ``history3``, ``history_pixel``, ``code_valid``,
+       ``st_code_fixed``, ``st_code_bad``, ``fifo_wr_data``, ``word_count``,
+       ``byte_position``
+     - 73
+   * - ``u_state_gate`` (capture)
+     - a code is accepted, a line status pulse is high, a header or marker
+       waits, bytes arrive after the line's last word, the last word is
+       due, or ``enable`` disagrees with the run state
+     - ``code_valid``, ``st_drop``, ``st_short``, ``st_long``,
+       ``header_pending``, ``marker_pending``, ``taking & !line_open``,
+       ``word_count == LAST_WORD``, ``enable ^ (run_state != STATE_OFF)``
+     - ``taking``, ``line_open``, ``long_seen``, ``header_pending``,
+       ``run_state``, ``armed``, ``field_open``, ``field_f``,
+       ``frame_open``, ``sof_pending``, ``line_number``,
+       ``marker_pending``, ``marker_f``, ``marker_eof``, ``st_drop``,
+       ``st_short``, ``st_long``
+     - 28
+   * - ``u_pointer_gate`` (line FIFO)
+     - a write, a read, or a word waiting in the holding register
+     - ``wr_en``, ``rd_en``, ``held_valid``
+     - ``held_valid``, ``write_pointer``, ``read_pointer``, ``free``,
+       ``not_empty``
+     - 30
+
+Every gate is opened by ``test_mode`` through its test enable in scan shift
+and capture, and by ``CTRL.CLOCK_ON`` in the virus workload. This puts 149
+flops of each capture unit and 30 of each FIFO behind gates, 1,790 in all.
+
+We take every enable from flops, or from ``enable`` one gate after its
+flops, and make it wider than the exact load conditions. The code decode, the
+field logic and the admission compare therefore stay out of the gate timing.
+Each pulse flop is a term of its own gate, because it needs a clock edge to
+fall. ``st_code_fixed`` and ``st_long`` are also covered through
+``code_valid`` and ``marker_pending``, but only by way of invariants, so we
+keep them as terms. ``held_valid`` shares the pointer gate, since one flop
+does not pay for a gate of its own.
+
+The pin synchronizers, the sample history (``clock_d1``, ``clock_d2`` and
+``data_d1`` to ``data_d3``) and ``phase`` stay on the free clock, because
+they change in nearly every cycle. ``code_f``, ``code_v``, ``code_h`` and the
+FIFO's ``held_data`` load in every cycle without a load enable, and a gate
+would change their values. ``fifo_wr_en`` stays ungated as well. That leaves
+51 flops of each capture unit and 32 of each FIFO on the free clock.
+
+Each unit is proven equal to its frozen version at every output
+(``make -C tests/cases/clock_gating prove UNIT=capture`` and
+``UNIT=line_fifo``).
+
+Register file
+^^^^^^^^^^^^^
+
+Nine gates hold 997 of the register file's 1,028 flops. Each enable is the
+OR of every condition under which a register behind the gate can change,
+taken from flops, and every gated register keeps its own load enable, so the
+file behaves the same with every gate open. In scan mode ``test_mode`` opens
+every gate through its test enable, and ``clock_on`` (``CTRL.CLOCK_ON``),
+which is ORed into every enable, holds them open in the virus run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens on
+     - enable, without ``clock_on``
+     - registers
+     - flops
+     - open in scan, virus run
+   * - ``u_access_gate``
+     - a request taken in IDLE
+     - ``(state == IDLE) & req_sync & armed``
+     - ``addr``, ``wdata``, ``strb``, ``write``
+     - 47
+     - ``test_mode``, ``clock_on``
+   * - ``u_check_gate``
+     - READ, CHECK and WRITE of every access
+     - ``(state == READ) | (state == CHECK) | (state == WRITE)``
+     - ``read_data``, ``error``, the ten write strobes, ``coef_we_q``
+     - 99
+     - ``test_mode``, ``clock_on``
+   * - ``u_interrupt_gate``
+     - a write to ``IRQ_ENABLE``, ``IRQ_STATUS`` or ``ERR_STATUS``, an
+       interrupt or error set by the AXI master
+     - ``irq_enable_we | irq_status_we | err_status_we | (|irq_set) |
+       (|bresp_err_set) | stray_set``
+     - ``irq_enable``, ``irq_status``, ``bresp_error``, ``stray``
+     - 31
+     - ``test_mode``, ``clock_on``
+   * - ``g_lane[l].u_address_gate``
+     - a write to ``FRAME_BASE`` or ``LINE_STRIDE`` of a channel of lane l
+     - ``(|frame_base_we[5*l +: 5]) | (|line_stride_we[5*l +: 5])``
+     - ``frame_base_q``, ``line_stride_q`` of channels 5l to 5l + 4
+     - 170 a lane
+     - ``test_mode``, ``clock_on``
+   * - ``g_lane[l].u_scale_gate``
+     - a write to ``CH_CTRL``, ``STEP`` or ``OUT_WIDTH`` of a channel of
+       lane l
+     - ``(|step_we[5*l +: 5]) | (|out_width_we[5*l +: 5]) |
+       (|enable_we[5*l +: 5])``
+     - ``enable_q``, ``step_q``, ``out_width_q`` of the lane's channels
+     - 135 a lane
+     - ``test_mode``, ``clock_on``
+   * - ``g_lane[l].u_status_gate``
+     - a write to ``CH_STATUS`` or a status event of a capture unit of
+       lane l
+     - OR of ``ch_status_we``, ``st_drop``, ``st_short``, ``st_long``,
+       ``st_code_fixed`` and ``st_code_bad`` over bits ``5*l +: 5``
+     - ``ch_status``, ``ch_dropped`` of the lane's channels
+     - 105 a lane
+     - ``test_mode``, ``clock_on``
+
+The check gate stays open in WRITE so that the strobes can fall, and
+``read_data`` holds there only through its own load enable.
+
+We gate the channel registers by lane and by reader, because each
+channel's address registers are placed beside the packer and its scale
+registers beside the lane. A gate per lane and group keeps every branch
+within the size of the existing gates' branches, and each status enable
+gathers the flags of five capture units rather than ten.
+
+The 31 flops that stay on the free-running clock are these:
+
+- ``irq`` drives its port directly and stays on the balanced branch of the
+  port registers.
+- ``busy_q`` loads in every cycle, and its exact enable would come from a
+  late OR of the busy flags of every unit.
+- ``state``, ``ack``, ``armed``, ``warm`` and the request synchronizer
+  drive the enables or must move without a request.
+- ``clock_on`` opens every functional gate of the block.
+
+Packer
+^^^^^^
+
+Each packer has 14 gates of six kinds. Every gate takes
+``test_mode`` on its test enable, so it is open in scan shift and capture,
+and every enable is ORed with ``CTRL.CLOCK_ON`` (``clock_on``), which opens
+the gate in every cycle of the virus run. Every gated register keeps its own
+load condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens on
+     - enable
+     - registers
+     - flops per packer (both)
+     - scan / virus run
+   * - ``g_chan[c].u_slot_gate``, one per channel
+     - an item of the channel, a held beat, a frame tag to clear, a grant
+       of the channel, or the read of the last beat of one of its slots
+     - ``item_here[c] || hold_valid[c] || tag_now_q[c] ||
+       (grant_here && grant_local == c) ||
+       (rd_req && rd_last && rd_addr[7:5] == c) || clock_on``
+     - ``part_valid[c]``, ``hold_valid[c]``, ``hold_last[c]``,
+       ``wr_slot[c]``, ``rd_slot[c]``, ``beats[c]``, ``slot_state``,
+       ``slot_len``, ``slot_half`` and ``slot_tag`` of both slots,
+       ``tag_now_q[c]``
+     - 26 a channel, 130 (260)
+     - ``test_mode`` / ``clock_on``
+   * - ``g_chan[c].u_data_gate``, one per channel
+     - an item of the channel, the release of its held beat, or its line
+       start or address load
+     - ``item_here[c] || release_here[c] || (line_valid && line_chan == c) ||
+       (load_valid && load_chan == c) || clock_on``
+     - ``part_q``, ``hold_q``, ``slot_addr_q``, ``next_addr_q``,
+       ``base_q``, ``stride_q``
+     - 173 a channel, 865 (1,730)
+     - ``test_mode`` / ``clock_on``
+   * - ``u_item_gate``
+     - a lane item
+     - ``lane_valid || clock_on``
+     - ``lane_chan_q``, ``lane_data_q``
+     - 35 (70)
+     - ``test_mode`` / ``clock_on``
+   * - ``u_line_gate``
+     - a line start item
+     - ``item_start || clock_on``
+     - ``line_chan``, ``line_number``, ``line_base``, ``line_step``
+     - 49 (98)
+     - ``test_mode`` / ``clock_on``
+   * - ``u_address_gate``
+     - a line start item or a valid stage of the line address pipeline
+     - ``item_start || line_valid || addr_valid || load_valid || clock_on``
+     - ``line_valid``, ``addr_valid``, ``load_valid``, ``addr_chan``,
+       ``addr_base``, ``addr_offset``, ``load_chan``, ``load_addr``
+     - 80 (160)
+     - ``test_mode`` / ``clock_on``
+   * - ``u_din_gate``
+     - a beat write to the burst buffer
+     - ``port_write || clock_on``
+     - ``port_din``
+     - 64 (128)
+     - ``test_mode`` / ``clock_on``
+
+The slot control is gated per channel, because a lane-wide enable would be
+open in about 0.30 of the cycles of the sustained run against 0.06. The slot
+enable uses wider terms than the load conditions (``item_here[c]`` for the
+item decode, ``hold_valid[c]`` for the release and ``rd_req`` for
+``rd_ack``) to keep the item decode of all five channels out of the gate's
+path, and it holds ``tag_now_q[c]`` and the grant and free events, which
+change the slots while the channel has no item. The item kind flags
+(``item_here``, ``item_word``, ``item_start``, ``item_end``,
+``item_frame``), ``space_q`` and the buffer port request stay on the free
+clock, 25 flops a packer, because each either falls in the cycle after its
+event or toggles in a large share of the cycles, and a gate would cost about
+what it saves.
+
+Arbiter and AXI master
+^^^^^^^^^^^^^^^^^^^^^^
+
+The AXI master has three clock gates and the arbiter one. Their registers
+change only at a grant, an address handshake, the last read of a burst, a
+response or a frame-end tag, which in the sustained run is a few cycles in a
+hundred. Each enable is ORed with ``clock_on``, and ``test_mode`` opens every
+gate through its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens on
+     - enable
+     - registers
+     - flops
+     - open in scan and virus run
+   * - ``u_axi_wr.u_aw_queue_gate``
+     - a grant, or an address waiting at the port
+     - ``grant_valid | axi_awvalid``
+     - ``aw_count``, entries 1 to 3 of ``aw_id``, ``aw_addr`` and ``aw_len``
+     - 102
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+   * - ``u_axi_wr.u_w_queue_gate``
+     - a grant, or the last beat of the head burst while a burst is queued
+     - ``grant_valid | (rd_last & wq_count != 0)``
+     - ``wq_count``, ``wq_lane``, ``wq_chan``, ``wq_slot``, ``wq_len``,
+       ``wq_half``
+     - 43
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+   * - ``u_axi_wr.u_count_gate``
+     - a grant, an address handshake, a response, a frame-end tag, or a
+       status pulse still set
+     - ``grant_valid | aw_fire | b_valid | (|tag_now) | (|irq_set) |
+       (|bresp_err_set) | stray_set``
+     - ``granted``, ``sent``, ``irq_after``, ``outstanding``, ``irq_set``,
+       ``bresp_err_set``, ``stray_set``
+     - 124
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+   * - ``u_arbiter.u_grant_gate``
+     - a request from any channel
+     - ``pick_valid``
+     - ``grant_chan``, ``last_grant``
+     - 8 (13 after synthesis, which recodes ``last_grant`` into 9 flops)
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+
+Two exact load conditions are too deep for an enable, so we use wider terms
+that imply them. ``read_done`` waits for ``rd_ack`` from the packers, and
+the last beat of a queued burst covers it. ``answered`` and ``stray`` need a
+ten-way select of ``sent``, and ``b_valid`` covers both. The one-cycle status
+pulses ``irq_set``, ``bresp_err_set`` and ``stray_set`` keep the count gate
+open in the cycle after they are set, because they must fall back to zero.
+``pick_valid`` comes through the packers' ``slot_ready`` and is the deepest
+enable of the two units, since no registered copy of it exists.
+
+Every register that drives an AXI pin stays on the free clock, so that the
+port registers keep a single clock arrival. These are the head of the AW queue
+(``axi_awid``, ``axi_awaddr``, ``axi_awlen``), ``axi_awvalid``, the W output
+register with ``w_upper`` and ``axi_bready``. The W output FIFO, the read
+pipeline, the B input registers, ``read_beat``, ``aw_fire``, ``aw_fire_id``
+and ``grant_valid`` also stay ungated. They load in most cycles of a burst or
+in every cycle, and no cheap enable covers them.
+
+Lanes and memory BIST
+^^^^^^^^^^^^^^^^^^^^^
+
+Each lane has two gates for the registers of the slot in flight, in
+addition to the 26 of its contexts and coefficient rows, which makes 28 a
+lane. The BIST controller has one gate. Each gate opens only when its
+registers are about to change, and every gated register keeps its own load
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - opens
+     - enable
+     - registers (flops)
+     - opened in scan shift and the virus run by
+   * - ``u_lane_0.u_position_gate``, ``u_lane_1.u_position_gate``
+     - in a second half whose channel holds other positions than the
+       early registers, and in the cycle after the early registers changed
+     - ``(second & positions_differ) | positions_moved | clock_on``
+     - ``early_step_excess``, ``early_luma_pos``, ``early_chroma_pos``,
+       ``forward_luma_odd``, ``forward_luma_next``,
+       ``forward_chroma_next`` (82 a lane)
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+   * - ``u_lane_0.u_coef_q_gate``, ``u_lane_1.u_coef_q_gate``
+     - when the luma or chroma phase changes, and in the cycle after a
+       coefficient write
+     - ``positions_moved | coef_written | luma_phase_change | clock_on``
+     - ``luma_coef_q``, ``chroma_coef_q`` (40 a lane)
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+   * - ``u_mbist.u_bist_gate``
+     - while ``mbist_en`` is high and for five edges after it falls
+     - ``mbist_en | (settle != 3'd0) | clock_on``
+     - ``state``, ``group``, ``element``, ``address``, ``second_op``,
+       ``bist_ren``, ``bist_wen``, ``bist_addr``, ``data_q``,
+       ``issue_group``, ``check_1`` to ``check_3``, ``expect_1`` to
+       ``expect_3``, ``group_1`` to ``group_3`` and ``settle`` (52)
+     - ``test_mode``, ``CTRL.CLOCK_ON``
+
+We gate on a change of value rather than on a load strobe, because these
+registers load in every slot or every cycle. The position compare is
+registered a cycle early from ``access_chan`` (``positions_differ``), which
+gives the same result because a first half writes no front context. Every
+enable term therefore starts at a flop, and the 45-bit compare ends at a D
+pin instead of at the gate. ``positions_moved`` and ``coef_written`` are set
+by reset and ``settle`` is loaded with 5, so all three gates are open
+during reset and just after it, and the registers without reset reload as
+in an ungated design. The gates add nine flops, three a lane and three in
+the controller.
+
+These groups stay on the free clock:
+
+- ``word`` and the sample registers of each lane, which load with the
+  video in every slot, and ``line_end``.
+- ``positions_differ``, ``positions_moved`` and ``coef_written``, whose
+  inputs change without warning.
+- ``mbist_done`` and ``mbist_fail``, which drive ports and must land with
+  the other port registers, and the memory selects ``fifo_bist_sel`` and
+  ``buf_bist_sel``, which sit beside macros spread over the die and would
+  give the BIST gate a very wide branch.
+- ``all_ones`` and ``any_one``, which follow functional FIFO and burst
+  buffer reads in every cycle, and the synchronizer that gives
+  ``mbist_en``.
+
 Resets
 ~~~~~~
 
@@ -981,6 +1394,153 @@ Pins are placed by the floorplan script on the layer tracks:
 
 At the planned mean of 27 um2 a cell, the lanes fill about a third of their
 halves, so the packers and the register file may spread into them.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry groups of spare gates and flops, so that a later
+functional change can be made in metal only. We size them for a change of
+about 16 flops and 60 gates anywhere in the block, with more of them beside
+the register file and the BIST controller.
+
+A group holds the cells below, 215.9 um2 in two rows, each row at most
+29.76 um long. The flops and the tie cells take the lower row and the gates
+the row above. The flop is the reset flop of the synthesized netlist before
+scan replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - inputs tied
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_dfrbpq_1``
+     - D and CLK low, RESET_B high
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - low
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - low
+   * - ``and2_0``, ``and2_1``
+     - ``sg13g2_and2_1``
+     - low
+   * - ``or2_0``, ``or2_1``
+     - ``sg13g2_or2_1``
+     - low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - low
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - low
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - low
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - none (they drive the others)
+
+Since a metal change can add no buffer, a spare is of use only within reach
+of the logic that it joins. The weakest spare output, the rising edge of
+``sg13g2_nor2_1``, reaches a slew of 0.8 ns at the slow corner at 62 fF.
+This is the flow's 1.0 ns bound less the 20 % margin of repair. Less one
+input pin of about 3 fF, it drives 300 um of wire at 0.194 fF/um (the
+platform's estimate with the slow corner's 12 % added). We take a reach R of
+300 um in Manhattan distance.
+
+A change of 16 flops needs eight groups, and their 88 gates cover the 60. A
+square grid of pitch p holds on average 2R²/p² groups within R of a point,
+so p = R/2 = 150 um gives eight. The core is cut into 15 x 11 tiles of
+149.66 x 145.70 um, and each tile holds one group at the free place nearest
+its centre, wholly inside the tile. A tile where no group fits, on a macro or
+in the FIFO corridor, holds none, which leaves 141 grid groups.
+
+On the placed database, 96 % of the points in the lanes that lie at least
+300 um from the core edge and from the FIFO array see eight groups within
+reach, and the rest see seven. Near the core edge and in the FIFO array part
+of the reach falls outside the core or on macros. A point there sees three
+to seven groups, and one or two in the burst buffers' pin bands at the east
+edge. Over the whole core 97 % of the points see at least four. A change
+there takes groups from further away and drives the longer wire with a
+group's ``buf_4``. We accept this to keep the area down.
+
+The register file and the BIST controller are where a late fix is most
+likely, so each gets eight groups of its own. They stand at the free places
+nearest the median of the unit's flops, at least 40 um apart and each within
+R of the median. A point beside the unit's flops then sees 16 groups, twice
+the grid's eight. The units have
+no place until global placement, so the flow places every group right after
+it, and legalization moves the cells that the groups cover. In the placement
+of release 1.1 the register file's median is at (1445, 798) um, amid the
+lanes rather than at the APB pins, and the BIST controller's at (499, 992)
+um, in the FIFO channel below row 1.
+
+Names, ties and what the spares are kept out of:
+
+- A grid group is ``spare_<column>_<row>``, counting tiles from the core's
+  south-west corner. The units' groups are ``spare_regs_<n>`` and
+  ``spare_mbist_<n>``, n from 0 to 7. A cell takes its group's name and its
+  name in the table (``spare_7_3_nand2_1``), and the tie nets are
+  ``<group>_high`` and ``<group>_low``.
+- Every input is tied within its group as the table gives, and every output
+  is left open. A gate's output therefore stays at a fixed level, and a flop
+  keeps the state it powers up in, since its clock never rises. A
+  ``tielo`` drives 25 pins, more than the Liberty's fanout limit of 8, but
+  the timer does not hold a constant net to that limit.
+- Every spare cell is FIXED, and the cells and the tie nets are dont_touch in
+  the database, so repair, the clock tree, the ECO and the router leave them
+  alone. The ECO, which locks and then frees the cells around the ones it
+  legalizes, leaves dont_touch cells as they are.
+- A group is placed only on row spans that remain once the rows are cut
+  round the macros and their halos and every blockage is taken out, the pin
+  bands and the FIFO corridor included.
+- The spare flops have no clock from the tree and are on no scan chain. The
+  scan stitch, the clock arrival and clock power reports and the scan shift
+  check leave them out by name. check_setup lists their clock pins as
+  unclocked in every mode, and the placement check of CI lets those pass.
+
+The floorplan check's group ``spares`` holds a placed or final database to
+this plan. It counts the groups tile by tile against the tiles where a group
+fits in the free row spans, and each unit's groups within R of the median of
+its flops. It fails when any of these is found:
+
+- A tile or a unit is short of groups, or a group lacks a cell or has one of
+  another master.
+- A spare is not FIXED, or a spare or a tie net is not dont_touch. A DEF does
+  not carry dont_touch, so that part is checked on a database only.
+- An input is not driven by a tie cell or is tied to the wrong level, or an
+  output has a load.
+- A spare flop's clock pin is on a clock net, or the flop is in a scan chain.
+- A cell is off the rows, in a keep-out or in a halo, taken as 4.8 um beside
+  a macro and two rows above and below it.
+
+The figures with the spares come from a run of the flow to the final
+database on release 1.1's netlist, and those without from release 1.1's own
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release 1.1's netlist
+     - with the spares
+     - without
+   * - groups
+     - 157: 141 on the grid, 8 at the register file, 8 at the BIST controller
+     -
+   * - cells and area
+     - 2,355 cells, 33,898 um2, 0.94 % of the core
+     -
+   * - utilization after global placement
+     - 58.8 %
+     - 57.9 %
+   * - utilization after placement repair
+     - 61.7 %
+     - 60.8 %
+   * - utilization after the final stage (limit 63.96 %)
+     - 63.2 %
+     - 62.25 %
 
 Power grid
 ----------
@@ -1283,7 +1843,11 @@ the gated registers nearest the register mean at both corners. The taps,
 leaves and local feeders then take the master, ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``, that brings their registers nearest the mean, and the
 feeders are hooked again. A leaf keeps the slew at its registers under
-0.20 ns at the slow corner. The SRAM clock pins are hung as in release 1.0,
+0.20 ns at the slow corner. Since release 1.2 puts three quarters of the
+registers behind gates, the branches and sizes aim at the mean of the
+ungated registers, which the SRAM pins and the port registers share, and
+the parasitics are estimated again after each hook and each sizing pass.
+The SRAM clock pins are hung as in release 1.0,
 on the input net of a tree buffer within 300 um, with targets of 0.18 ns
 (slow) and 0.16 ns (fast) before the register mean.
 
@@ -1461,10 +2025,28 @@ because a simulator sees no falling edge in a reset that is low from time
 zero, and registers behind closed clock gates would then keep their start
 value.
 
+The RTL's assertions are checked in every run of ``make bench-assert``,
+which CI runs. It builds the bench with Verilator's ``--assert`` and runs
+all twelve runs from random flop and memory contents under two fixed seeds,
+and fails when an assertion fires. Each unit's assertions wait for a first
+reset, since a random start state breaks their invariants before it. Both
+seeds start the core reset synchronizer released, so that the cycles before
+the first reset, in which the hold must work, are simulated.
+
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 1338017, which adds the registered write
+The RTL is frozen at commit 28cfc82, the clock gating of release 1.2
+(Clock gating). Its reason is the clock power record of release 1.1: in
+the sustained run, 2,653 flops in 162 register groups were clocked in every
+cycle while their outputs toggled less than once in 100 cycles, and their
+clock pins and leaf buffers drew about 16 mW of the 65.2 mW. The gates change
+no output of any unit in any cycle, which the proofs of
+``tests/cases/clock_gating`` show against 1338017. The same commit holds the
+packer's and the line FIFO's assertions until a first reset, since they
+fired on a random start state before it.
+
+The freeze before it was commit 1338017, which adds the registered write
 strobes and is the last change to ``rtl/`` after the first freeze at
 f52c91d. That change has two reasons, a timing report and a failing
 assertion.
@@ -1493,7 +2075,7 @@ state of a simulation before the first reset, and with it held off,
 ``outstanding_limit`` in the same unit did too. The three assertions of the
 AXI master now wait until a reset has been seen, through a flag that
 synthesis does not read. The packer's assertions ``no_item_while_held`` and
-``line_address_ready`` still fire in the same way and are not changed.
+``line_address_ready`` fired in the same way until 28cfc82.
 
 The new register file was proven equal to the one of f52c91d at every
 output in every cycle, with TAPS = 2. A miter drives both from the same
@@ -1668,9 +2250,11 @@ Lane
   carry-propagate add that drops the eight fraction bits, and L6 clamps to
   0 to 255.
 - Clock gates. Each coefficient phase has a gate (enable on a write of that
-  phase), and each context has two, front and back, 26 a lane. Every
-  enable is ORed with ``CTRL.CLOCK_ON``, and every gated register keeps its
-  own load enable, so the function is the same with every gate open.
+  phase), and each context has two, front and back. The position and
+  coefficient-select registers of the slot in flight have one each (Clock
+  gating), 28 a lane. Every enable is ORed with ``CTRL.CLOCK_ON``, and every
+  gated register keeps its own load enable, so the function is the same with
+  every gate open.
 - Shadow point. The shadows are taken when the header with start of frame
   reaches L3, not at its SAV at the pins, and the header may wait in the
   FIFO behind earlier words. A register write between the SAV and that
@@ -1732,9 +2316,9 @@ Capture and line FIFO
   writes nothing and raises no interrupt.
 - The capture is busy during a line, its padding, a pending header or
   marker, and while its output register holds a word.
-- The FIFO checks three immediate assertions while ``rst_n`` is high: no
-  read while a word is held (one cycle at most), no overflow and no
-  underflow.
+- The FIFO checks three immediate assertions while ``rst_n`` is high, once
+  a reset has been seen: no read while a word is held (one cycle at most),
+  no overflow and no underflow.
 - The SRAM wrappers load their DOUT register in the cycle after any access
   with MEN and REN high at the macro's pins, functional or BIST, and hold it
   otherwise. It has no reset.

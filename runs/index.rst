@@ -162,3 +162,22 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - main deck 0, router 0, antenna 0
      - 76,438 without fill / 62.25 % final
      - clock_power.rst, release.rst
+   * - run16
+     - 28cfc82 (release 1.2 RTL, clock gating), flow of 28cfc82, then the tree fixes of attempts 2 and 3
+     - placement; clock tree stage stopped in the SRAM step (attempts 1 to 3), check-tree-placed on a trial
+     - placed +0.001 / 0 (slow); after the tree -0.304 / -16.4 (attempt 3, unrepaired)
+     - -0.165 (after the tree, unrepaired)
+     - \-
+     - \-
+     - 73,572 / 61 % placed
+     - clock_gating.rst
+   * - spares-1
+     - 1338017, flow with the spare cells (before the tree changes of run16), three threads
+     - final database; no sign-off run
+     - flow's own +0.066 after the ECO
+     - flow's own +0.052 after the ECO
+     - 0
+     - router 0, antenna 0
+     - 63.19 % final, 157 spare groups (33,898 um2)
+     - clock_gating.rst
+

@@ -1,0 +1,345 @@
+Clock gating
+============
+
+Release 1.1 (run15) clocks 2,653 flops in every cycle of the sustained run
+although their outputs toggle less than once in 100 cycles. This record
+covers release 1.2's job of putting them behind clock gates: the candidate
+table, the groups gated and left, the review, the proofs and the runs. The
+work is not finished. The RTL is frozen with its gates at 28cfc82, and the
+first gated placement showed that the designed clock tree does not yet
+balance a tree with this many gated branches (Attempts 1 to 3). Release 1.1
+stays the signed-off release.
+
+Candidates
+----------
+
+``scripts/gating_candidates.py`` reads the four runs of ``make
+clock-power`` on run15's final database (virus, sustained, and BIST on a
+FIFO pair and on a burst buffer, typical SPEF) and lists every register
+group that the sustained run clocks in at least 99 % of its cycles while its
+outputs toggle less than once in 100 cycles. A group is a register with its
+bit and channel indices folded, as in ``runs/clock_power.rst``. The cost is
+the flops' clock-pin power plus their share of the leaf buffers in the
+sustained run. One clock gate of release 1.1 costs 0.0059 mW, clocked in
+every cycle (virus run, 66 gates), plus its local buffer.
+
+By owning module, over every core_clk group of any size::
+
+   module          groups  flops  never toggle  clock pins and leaf share mW
+   vcap_regs           37   1028          1028                         6.596
+   vcap_capture        22    500           364                         3.064
+   vcap_packer         20    376           314                         2.381
+   vcap_axi_wr         23    297           247                         1.846
+   vcap_lane           10    256           256                         1.708
+   vcap_mbist          26     73            73                         0.462
+   vcap_arbiter         2     13             0                         0.076
+   vcap_line_fifo       1     10            10                         0.064
+   vcap_rstsync         2      2             2                         0.013
+   vcap_sync            1      1             1                         0.006
+   all                144   2556          2295                        16.215
+
+The 97 pclk flops of the bridge are not counted. The groups of eight flops
+or more, with their toggles per cycle in each workload, their cost in the
+sustained run and the clock that each gets in release 1.2 (read from the
+placed database of attempt 1):
+
+============================  =====  =========  ======  ======  ============  =====  ===============================================
+group                         flops  sustained   virus   mbist  mbist_buffer     mW  clock in release 1.2
+============================  =====  =========  ======  ======  ============  =====  ===============================================
+u_arbiter.last_grant              9     0.0037  0.0039  0.0000        0.0000  0.054  u_arbiter.u_grant_gate
+u_axi_wr.aw_addr                 75     0.0000  0.0000  0.0000        0.0000  0.474  u_axi_wr.u_aw_queue_gate
+u_axi_wr.irq_after               40     0.0000  0.0000  0.0000        0.0000  0.253  u_axi_wr.u_count_gate
+u_axi_wr.granted                 30     0.0012  0.0013  0.0000        0.0000  0.180  u_axi_wr.u_count_gate
+u_axi_wr.sent                    30     0.0012  0.0012  0.0000        0.0000  0.179  u_axi_wr.u_count_gate
+axi_awaddr                       25     0.0069  0.0071  0.0000        0.0000  0.157  free clock
+u_axi_wr.wq_len                  16     0.0000  0.0000  0.0000        0.0000  0.103  u_axi_wr.u_w_queue_gate
+u_axi_wr.aw_len                  12     0.0000  0.0000  0.0000        0.0000  0.077  u_axi_wr.u_aw_queue_gate
+u_axi_wr.aw_id                   12     0.0000  0.0000  0.0000        0.0000  0.076  u_axi_wr.u_aw_queue_gate
+irq_set                          10     0.0000  0.0000  0.0000        0.0000  0.065  u_axi_wr.u_count_gate
+bresp_err_set                    10     0.0000  0.0000  0.0000        0.0000  0.064  u_axi_wr.u_count_gate
+u_axi_wr.wq_chan                  9     0.0048  0.0087  0.0000        0.0000  0.056  u_axi_wr.u_w_queue_gate
+u_capture_*.g_bit[*].tap        160     0.0091  0.0100  0.0000        0.0022  0.924  u_capture_*.u_level_gate
+u_capture_*.line_number         110     0.0000  0.0000  0.0000        0.0000  0.691  u_capture_*.u_state_gate
+u_capture_*.history_pixel        30     0.0000  0.0000  0.0007        0.0007  0.190  u_capture_*.u_symbol_gate
+u_capture_*.run_state            20     0.0000  0.0000  0.0000        0.0000  0.126  u_capture_*.u_state_gate
+u_capture_*.taking               10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.frame_open           10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.field_open           10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.line_open            10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.header_pending       10     0.0000  0.0000  0.0000        0.0000  0.064  u_capture_*.u_state_gate
+u_capture_*.marker_pending       10     0.0000  0.0000  0.0000        0.0000  0.064  u_capture_*.u_state_gate
+u_capture_*.armed                10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.long_seen            10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.marker_f             10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.st_code_fixed        10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_symbol_gate
+u_capture_*.field_f              10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.sof_pending          10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.marker_eof           10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.st_long              10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.st_short             10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.code_valid           10     0.0000  0.0000  0.0007        0.0007  0.063  u_capture_*.u_symbol_gate
+u_capture_*.st_drop              10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_state_gate
+u_capture_*.st_code_bad          10     0.0000  0.0000  0.0000        0.0000  0.063  u_capture_*.u_symbol_gate
+u_lane_*.luma_coef_q             40     0.0000  0.0000  0.0000        0.0000  0.266  u_lane_*.u_coef_q_gate
+u_lane_*.chroma_coef_q           40     0.0000  0.0000  0.0000        0.0000  0.264  u_lane_*.u_coef_q_gate
+u_lane_*.early_chroma_pos        30     0.0000  0.0000  0.0000        0.0000  0.207  u_lane_*.u_position_gate
+u_lane_*.forward_chroma_next     30     0.0000  0.0000  0.0000        0.0000  0.202  u_lane_*.u_position_gate
+u_lane_*.forward_luma_next       30     0.0000  0.0000  0.0000        0.0000  0.201  u_lane_*.u_position_gate
+u_lane_*.early_luma_pos          30     0.0000  0.0000  0.0000        0.0000  0.199  u_lane_*.u_position_gate
+u_lane_*.early_step_excess       30     0.0000  0.0000  0.0000        0.0000  0.198  u_lane_*.u_position_gate
+u_lane_*.forward_luma_odd        14     0.0000  0.0000  0.0000        0.0000  0.092  u_lane_*.u_position_gate
+u_lane_*.pk_space                10     0.0000  0.0000  0.0000        0.0000  0.063  free clock
+u_fifo_*.held_valid              10     0.0000  0.0000  0.0000        0.0000  0.064  u_fifo_*.u_pointer_gate
+u_mbist.address                   9     0.0000  0.0000  0.1113        0.1091  0.057  u_mbist.u_bist_gate
+bist_addr                         9     0.0000  0.0000  0.1113        0.1091  0.057  u_mbist.u_bist_gate
+u_packer_*.slot_len              80     0.0000  0.0000  0.0000        0.0000  0.514  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.load_addr             50     0.0000  0.0000  0.0000        0.0000  0.321  u_packer_*.u_address_gate
+u_packer_*.addr_base             50     0.0000  0.0000  0.0000        0.0000  0.320  u_packer_*.u_address_gate
+u_packer_*.addr_offset           42     0.0000  0.0000  0.0000        0.0000  0.273  u_packer_*.u_address_gate
+u_packer_*.slot_state            40     0.0028  0.0027  0.0000        0.0000  0.234  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.slot_tag              20     0.0000  0.0000  0.0000        0.0000  0.128  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.slot_half             20     0.0000  0.0000  0.0000        0.0000  0.127  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.hold_last             10     0.0000  0.0000  0.0000        0.0000  0.065  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.hold_valid            10     0.0000  0.0000  0.0000        0.0000  0.064  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.tag_now               10     0.0000  0.0000  0.0000        0.0000  0.064  u_packer_*.g_chan[*].u_slot_gate (as tag_now_q)
+u_packer_*.wr_slot               10     0.0018  0.0017  0.0000        0.0000  0.062  u_packer_*.g_chan[*].u_slot_gate
+u_packer_*.rd_slot               10     0.0018  0.0020  0.0000        0.0000  0.057  u_packer_*.g_chan[*].u_slot_gate
+frame_base                      250     0.0000  0.0000  0.0000        0.0000  1.639  u_regs.g_lane[*].u_address_gate
+step                            160     0.0000  0.0000  0.0000        0.0000  1.017  u_regs.g_lane[*].u_scale_gate
+u_regs.ch_dropped               160     0.0000  0.0000  0.0000        0.0000  1.014  u_regs.g_lane[*].u_status_gate
+out_width                       100     0.0000  0.0000  0.0000        0.0000  0.634  u_regs.g_lane[*].u_scale_gate
+line_stride                      90     0.0000  0.0000  0.0000        0.0000  0.580  u_regs.g_lane[*].u_address_gate
+u_regs.ch_status                 50     0.0000  0.0000  0.0000        0.0000  0.319  u_regs.g_lane[*].u_status_gate
+resp_rdata                       32     0.0000  0.0000  0.0000        0.0000  0.206  u_regs.u_check_gate
+u_regs.wdata                     32     0.0000  0.0000  0.0000        0.0000  0.205  u_regs.u_access_gate
+u_regs.busy_q                    10     0.0000  0.0000  0.0000        0.0000  0.067  free clock
+u_regs.irq_enable                10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_interrupt_gate
+u_regs.addr                      10     0.0000  0.0000  0.0000        0.0000  0.065  u_regs.u_access_gate
+u_regs.line_stride_we            10     0.0000  0.0000  0.0000        0.0000  0.065  u_regs.u_check_gate
+ch_enable                        10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.g_lane[*].u_scale_gate
+u_regs.ch_status_we              10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_check_gate
+irq                              10     0.0000  0.0000  0.0000        0.0000  0.064  free clock
+u_regs.step_we                   10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_check_gate
+u_regs.irq_status                10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_interrupt_gate
+u_regs.out_width_we              10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_check_gate
+u_regs.bresp_error               10     0.0000  0.0000  0.0000        0.0000  0.064  u_regs.u_interrupt_gate
+u_regs.frame_base_we             10     0.0000  0.0000  0.0000        0.0000  0.063  u_regs.u_check_gate
+u_regs.enable_we                 10     0.0000  0.0000  0.0000        0.0000  0.063  u_regs.u_check_gate
+============================  =====  =========  ======  ======  ============  =====  ===============================================
+
+The load conditions that open each gate are given in the specification
+(Clock gating). Every enable is the OR of every way its registers change
+and of ``CTRL.CLOCK_ON``, so each gate saves its registers' clock-pin and
+leaf power in every cycle in which they hold, for the cost of one gate and
+its local tree.
+
+Gated and left
+--------------
+
+74 of the 79 groups of eight flops or more are gated. The five left:
+
+- ``axi_awaddr`` (25) and ``irq`` (10) drive ports from their flops. Port
+  registers stay on the free clock, so that the tree keeps them near the
+  port registers' mean (review GR-2).
+- ``u_regs.busy_q`` (10) gathers a busy flag from every unit, and its exact
+  enable would reach a gate at about 7.6 ns, late for the gate's clock.
+- ``u_lane_*.pk_space`` (10) are the packers' ``space_q``, five a packer.
+  They change the cycle after the slot registers, so a gate would need a
+  delayed enable that costs about what it saves.
+- ``u_packer_*.tag_now`` (10) is gated, as ``tag_now_q`` on the slot gates.
+
+The gates also take 1,280 busier flops of the capture units and line FIFOs
+that share the same enable terms (the eye tracker's levels, the code
+history, the output word and the FIFO pointers), because they load in
+under a quarter of the cycles. In all 72 new gates hold 3,850 flops, and
+the block has 138 gates.
+
+Review
+------
+
+Before the RTL was written, the gating plan of every unit was read by a
+reviewer with no part in it, against the requirements, the specification
+and the frozen RTL, with the enables timed on run15's database. Two faults
+were found (design review, Clock gating): a lane enable through a 45-bit
+compare that would have missed the gating check at the slow corner (GR-1,
+now registered a cycle early), and port registers behind gates (GR-2, now
+on the free clock). The reviewer also measured that gate clock pins lead
+their registers by 0.55 to 0.94 ns, not the 0.2 to 0.3 ns that three plans
+had assumed, which leaves the shallow enables of the other units about
+1.4 ns or more.
+
+Proofs and tests
+----------------
+
+``make prove-gating`` (in CI) runs ``tests/cases/clock_gating``: each of
+the eight changed units against its version of 1338017, every output in
+every cycle, with each gate modelled by its enable, by ABC's ``dprove``.
+All eight prove, in 1 to 30 s each. Each unit's bad patch takes one load
+case out of one enable, and each fails (counterexamples at 2 to 21
+cycles). The register file's older proof against f52c91d
+(``tests/cases/regs_strobes``) still proves with the gates held open.
+
+On 28cfc82 the locked bench passes 16 of 16 on the RTL, coverage passes,
+and ``make bench-assert`` runs all twelve runs from random starts under
+two seeds with no assertion firing (it failed on 1338017 with the packers'
+and line FIFOs' assertions). Sign-off's mutant draw of 28cfc82 catches 28
+of 30 and 19 of 20 in control logic. Two survivors (19 and 102) lie in the
+packer's held-beat logic, which the assembled block never reaches (README,
+Weaknesses). The third, 21, is in a new enable: it takes ``data_d1[1]``
+as 1 in ``level_enable`` of the capture unit, so the level gate stays shut
+on a rising edge of data bit 1 and that bit's eye tracker misses a step.
+The locked bench's streams still lock, so it survives there;
+``tests/cases/clock_gating/mutant_21_capture.patch`` plants it as a bad case
+of the capture proof, which finds the difference at ``st_code_bad`` after
+11 cycles (``make -C tests/cases/clock_gating mutants``).
+
+Synthesis of 28cfc82 gives 56,085 logic cells (release 1.1: 55,577), 138
+``sg13g2_slgcp_1`` and 10,228 flops (nine new: three per lane and three in
+the BIST controller).
+
+Attempt 1: run16, placement and clock tree
+------------------------------------------
+
+run16 is ``make groute`` from a clean clone of 28cfc82 on eight threads,
+with the flow of release 1.1. Placement met setup (+0.001 ns at the slow
+corner on placement estimates, as in run15) with 73,572 cells and
+2,198,286 um2 (61 %), 10,763 um2 more than run15. The clock tree stage
+stopped::
+
+   138 branches share 75 local feeders
+   register mean 2.281 ns slow, 1.100 ns fast; branches land within 0.185 ns of their targets
+   register mean 2.376 ns slow, 1.135 ns fast over 10131 clock pins
+   Error: cts.tcl, 224 no tree net within 300 um with a free slot for u_fifo_0.u_sram.u_macro
+
+Each SRAM clock pin joins an ungated net whose arrival lies at most 0.3 ns
+before the register mean. The nearest such nets of ``u_fifo_0`` arrive at
+2.045 ns, 0.33 ns before the mean of 2.376 ns. With the pins hung by hand
+for diagnosis, ``make check-tree-placed`` gave a register spread of 2.028
+to 2.625 ns at slow: the 2,440 ungated registers at a mean of about 2.25 ns and
+the 7,691 gated ones later, with branch means from 0.097 ns before to
+0.217 ns after the overall mean. In run15, 3,836 of 10,219 registers were
+gated; now 7,691 of 10,131 are, so the gated branches set the mean.
+
+The two means above differ because the tree script's own timing is stale.
+Timing the mean again with fresh placement parasitics after each step of
+``flow/clock_tree.tcl``::
+
+   before hooking the feeders   2.523 ns, fresh 2.578 ns
+   after the first hook         2.403 ns, fresh 2.487 ns
+   after the second hook        2.335 ns, fresh 2.410 ns
+   after sizing the taps        2.424 ns, fresh 2.431 ns
+   after sizing the leaves      2.354 ns, fresh 2.430 ns
+
+Reconnecting the local feeders and trying masters on the leaves leave the
+changed nets without their wire parasitics until the next estimate, so the
+script saw each step 0.05 to 0.09 ns early and chose slower leaves and
+later feeder nets than it needed. In run15 the error was 0.008 ns, since 18
+local feeders served 66 gates; here 75 serve 138.
+
+Attempt 2: fresh parasitics
+---------------------------
+
+``flow/clock_timing.tcl`` and ``flow/clock_tree.tcl`` now estimate the
+parasitics again after every hook of the feeders and every sizing pass. A
+sizing pass first swaps each of its cells out and back and takes the
+register mean in that state, the one in which its trials are timed, since a
+full estimate for each trial would take hours. On run16's placement the
+script's last mean (2.401 ns slow) now lies within 0.035 ns of the stage's
+own (2.366 ns), but the SRAM step still stopped at ``u_fifo_0``: the
+gated registers, three quarters of the tree, set the mean, and the branches
+that land late pull it away from the ungated tree that carries the SRAM
+pins.
+
+Attempt 3: aim at the ungated registers
+---------------------------------------
+
+The branches, the leaves and the balance on global routes now aim at the
+mean of the ungated registers, which the SRAM pins and the port registers
+share, rather than at the mean of all (``target_pins`` in
+``flow/clock_tree.tcl`` and ``flow/clock_balance.tcl``)::
+
+   ungated register mean 2.223 ns slow, 1.081 ns fast; branches land within 0.397 ns of it; all registers 2.323 ns slow, 1.121 ns fast
+   Error: cts.tcl, 224 no tree net within 300 um with a free slot for u_fifo_1.u_sram.u_macro
+
+``u_fifo_0`` now found its net. To see the whole tree we let the SRAM step
+take the nearest ungated net outside its window, for this trial only, and
+ran ``make check-tree-placed``::
+
+   slow   core_clk   10143  1.941 to 2.664    0.723    -0.385 to -0.241       119, mean 2.189 ns, worst -0.120 ns
+   fast   core_clk   10143  0.953 to 1.350    0.396    -0.169 to -0.055       119, mean 1.056 ns, worst +0.085 ns
+
+The 2,440 ungated registers lie from 2.042 to 2.359 ns (mean 2.221 ns). Of
+the 138 gated branches, 33 with 2,912 flops land more than 0.15 ns after
+that mean, the latest ones the widest:
+
+=====================================================  =====  ==============  ================
+branch (gate)                                          flops  span um         mean - ungated
+=====================================================  =====  ==============  ================
+``u_lane_1.g_channel[3].u_context.u_front_gate``         100  757 x 480       +0.399 ns
+``u_lane_1.g_channel[4].u_context.u_front_gate``         100  634 x 457       +0.388 ns
+``u_regs.g_lane[0].u_status_gate``                       105  403 x 166       +0.377 ns
+``u_packer_0.g_chan[3].u_data_gate``                     173  756 x 620       +0.358 ns
+``u_packer_0.g_chan[0].u_data_gate``                     173  695 x 646       +0.352 ns
+``u_regs.u_check_gate``                                   99  966 x 197       +0.319 ns
+``u_regs.g_lane[1].u_address_gate``                      170  547 x 231       +0.301 ns
+``u_axi_wr.u_count_gate``                                124  555 x 658       +0.281 ns
+=====================================================  =====  ==============  ================
+
+Their feeders already join the H-tree's first and second levels, 600 to
+800 um away, and still land up to 0.4 ns late: the delay is inside the
+branches, a gate, a drive buffer and two levels of local tree spread over
+up to 760 um. The packers' and lanes' branches are those of release 1.1,
+which then landed late by up to 0.15 ns at the tree's old mean. Attempt 4,
+for the next run, must make the wide branches faster from the gate down
+(strong drive and middle buffers, a local H-tree over the branch's box)
+rather than steer them from above, and then be judged with ``make
+check-tree-placed`` at both corners and on the global route. No routed run
+of the gated design exists yet, so none of the release 1.2 targets below
+has a figure.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` places 157 spare groups after global placement
+(specification, Spare cells). To judge them apart from the gates, the
+netlist of release 1.1 was taken through the whole flow with the spares
+(spares-1: 1338017's RTL, the flow with the spare cells and before the
+tree changes of attempts 2 and 3, three threads). Every
+spare kept its master, place, fixed status, ``dont_touch`` and connections
+from global placement to the final database, and the floorplan check's new
+``spares`` group passed on the placed, repaired and final databases::
+
+   tile rows 0 to 10: 10, 10, 15, 11, 15, 15, 15, 15, 15, 15, 5 groups, each as planned
+   register file 8 of 8 own groups, BIST controller 8 of 8 own groups, 16 each within 300 um
+   157 groups, 2,355 cells, 33,898 um2 (0.94 % of the core)
+
+============================  ==========  ===================
+utilization                   spares-1    run15 (no spares)
+============================  ==========  ===================
+after global placement        58.8 %      57.9 %
+after placement repair        61.7 %      60.8 %
+after the final stage         63.19 %     62.25 %
+============================  ==========  ===================
+
+The router ended with no violation and no antenna net, the flow's own
+timing after the ECO at +0.066 ns setup and +0.052 ns hold, the scan shift
+check passed (9 chains, 10,219 flops) and the clock tree check passed with
+0.533 ns of skew at slow. Sign-off, DRC, LVS and the IR check were not run
+on it. With the gates, placement repair of run16 plus the spares would be
+about 0.3 points higher, near 63.5 % at the final stage against the limit
+of 63.96 %, an estimate that no run has measured.
+
+Targets of release 1.2 and state
+--------------------------------
+
+============================================  ===================  ========================
+target                                        release 1.1 (run15)  release 1.2
+============================================  ===================  ========================
+sustained run (make power, typical SPEF)      65.2 mW              at most 53 mW, not run
+virus run at sign-off                         93.7 mW              at most 96.5 mW, not run
+clock tree in the virus run                   26.1 mW              at most 30 mW, not run
+candidate flops, groups of 8 or more          2,416 in 79 groups   55 in 4 groups by design
+hold buffers                                  1,313                at most 1,801, not run
+utilization, spare cells included             62.25 %              at most 63.96 %, not run
+register skew at slow (0.6 ns, 50 ps margin)  0.494 ns (final)     0.723 ns at placement
+============================================  ===================  ========================
