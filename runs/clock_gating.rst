@@ -7,7 +7,7 @@ covers release 1.2's job of putting them behind clock gates: the candidate
 table, the groups gated and left, the review, the proofs and the runs. The
 work is not finished. The RTL is frozen with its gates at 28cfc82, and the
 first gated placement showed that the designed clock tree does not yet
-balance a tree with this many gated branches (Attempts 1 to 3). Release 1.1
+balance a tree with this many gated branches (Attempts 1 to 4). Release 1.1
 stays the signed-off release.
 
 Candidates
@@ -289,10 +289,19 @@ Their feeders already join the H-tree's first and second levels, 600 to
 800 um away, and still land up to 0.4 ns late: the delay is inside the
 branches, a gate, a drive buffer and two levels of local tree spread over
 up to 760 um. The packers' and lanes' branches are those of release 1.1,
-which then landed late by up to 0.15 ns at the tree's old mean. Attempt 4,
-for the next run, must make the wide branches faster from the gate down
-(strong drive and middle buffers, a local H-tree over the branch's box)
-rather than steer them from above, and then be judged with ``make
+which then landed late by up to 0.15 ns at the tree's old mean.
+
+Attempt 4, a trial on the same placement, put each gate's drive buffer at
+the centre of its registers instead of beside the gate, so that the long
+wire would be the gate's single load. It made the tree worse: the branches
+landed up to 0.988 ns after the ungated mean and the skew at slow rose to
+1.322 ns (3.260 ns at ``u_lane_1.g_channel[3].u_context.front[48]``), since
+``sg13g2_slgcp_1`` is too weak for that wire. It was dropped and is not in
+the flow.
+
+The next attempt must make the wide branches faster from the drive buffer
+down (a stronger drive and middle level, or a small H-tree over the
+branch's box) rather than steer them from above, and be judged with ``make
 check-tree-placed`` at both corners and on the global route. No routed run
 of the gated design exists yet, so none of the release 1.2 targets below
 has a figure.

@@ -164,7 +164,7 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - clock_power.rst, release.rst
    * - run16
      - 28cfc82 (release 1.2 RTL, clock gating), flow of 28cfc82, then the tree fixes of attempts 2 and 3
-     - placement; clock tree stage stopped in the SRAM step (attempts 1 to 3), check-tree-placed on a trial
+     - placement; clock tree stage stopped in the SRAM step (attempts 1 to 3), check-tree-placed on trials of attempts 3 and 4 (skew 0.723 and 1.322 ns at slow)
      - placed +0.001 / 0 (slow); after the tree -0.304 / -16.4 (attempt 3, unrepaired)
      - -0.165 (after the tree, unrepaired)
      - \-
