@@ -299,12 +299,27 @@ landed up to 0.988 ns after the ungated mean and the skew at slow rose to
 ``sg13g2_slgcp_1`` is too weak for that wire. It was dropped and is not in
 the flow.
 
-The next attempt must make the wide branches faster from the drive buffer
-down (a stronger drive and middle level, or a small H-tree over the
-branch's box) rather than steer them from above, and be judged with ``make
-check-tree-placed`` at both corners and on the global route. No routed run
-of the gated design exists yet, so none of the release 1.2 targets below
-has a figure.
+The clock path of one late register on attempt 3's placement (slow
+corner, placement estimates) shows where the time goes::
+
+   8.485  clkroot_core_clk/X (buf_16)
+   9.152  clkbuf_h1_0/X (buf_16)                   H-tree level 1
+   9.386  clkbuf_feed2_0/X (buf_8)                 feeder beside level 2, 0.284 pF
+   9.827  clkbuf_branchfeed_1/X (buf_4)            local feeder 792 um away, +0.441
+  10.031  u_lane_1.g_channel[3].u_context.u_front_gate.u_gate/GCLK    +0.204
+  10.179  clkbuf_g79_drive/X (buf_16)
+  10.456  clkbuf_g79_mid_0/X (buf_8)              +0.277
+  10.681  u_lane_1.g_channel[3].u_context.front[48]/CLK               2.348 ns
+
+The branch needs a net as early as the H-tree's second level, which lies
+792 um away, and the buf_4 local feeder at the gates spends 0.44 ns on that
+wire. The next attempt must make the wide branches faster from the drive
+buffer down (a stronger drive and middle level, or a small H-tree over the
+branch's box), and give the local feeders of early branches a strong
+buffer near the H-tree node that they join, rather than steer them from
+above. It is judged with ``make check-tree-placed`` at both corners and on
+the global route. No routed run of the gated design exists yet, so none of
+the release 1.2 targets below has a figure.
 
 Spare cells
 -----------
