@@ -1846,7 +1846,9 @@ feeders are hooked again. A leaf keeps the slew at its registers under
 0.20 ns at the slow corner. Since release 1.2 puts three quarters of the
 registers behind gates, the branches and sizes aim at the mean of the
 ungated registers, which the SRAM pins and the port registers share, and
-the parasitics are estimated again after each hook and each sizing pass.
+the parasitics are estimated again after each hook and each sizing pass. A
+local feeder that joins a node more than 300 um away moves beside that node
+and drives the long wire to its gates itself.
 The SRAM clock pins are hung as in release 1.0,
 on the input net of a tree buffer within 300 um, with targets of 0.18 ns
 (slow) and 0.16 ns (fast) before the register mean.

@@ -494,6 +494,7 @@ puts "[dict size $branches] branches share [llength $feeders] local feeders"
 
 # Each local feeder joins the candidate net that lands its branches nearest their needs. Each
 # 100 um of wire to a candidate counts as 0.025 ns.
+set feeder_reach_um 300.0
 proc hook_feeders {report} {
   estimate_parasitics -placement
   set needs [branch_needs]
@@ -539,15 +540,22 @@ proc hook_feeders {report} {
         set cost [expr {max($cost, abs($landed - [dict get $need $corner]))}]
       }
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $distance]
+        set best [list $cost $net $distance $inst]
       }
     }
     if {$best eq ""} {
       error "no tree net within 800 um with a free slot for $feeder_name"
     }
-    lassign $best cost net distance
+    lassign $best cost net distance driver
     [$feeder findITerm A] disconnect
     [$feeder findITerm A] connect $net
+    # A feeder that joins a far node moves beside it and drives the long wire to its gates
+    # itself, rather than hang on that node's loaded net at the end of the wire.
+    if {$distance > $::feeder_reach_um} {
+      set box [$driver getBBox]
+      lassign [legal_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 5 * $::dbu}]] x y
+      $feeder setLocation [expr {$x - [[$feeder getMaster] getWidth] / 2}] $y
+    }
     if {$report} {
       puts [format "%s (%d branches) joins %s, %.0f um away, expected %.3f ns from the need" \
         $feeder_name [llength $members] [$net getName] $distance $cost]
