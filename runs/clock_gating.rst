@@ -5,10 +5,11 @@ Release 1.1 (run15) clocks 2,653 flops in every cycle of the sustained run
 although their outputs toggle less than once in 100 cycles. This record
 covers release 1.2's job of putting them behind clock gates: the candidate
 table, the groups gated and left, the review, the proofs and the runs. The
-work is not finished. The RTL is frozen with its gates at 28cfc82, and the
-first gated placement showed that the designed clock tree does not yet
-balance a tree with this many gated branches (Attempts 1 to 4). Release 1.1
-stays the signed-off release.
+work is not finished. The RTL is frozen with its gates at 28cfc82. On the
+first gated placement the designed clock tree could not balance so many
+gated branches; the fifth attempt passes the tree check at placement
+(Attempts 1 to 5). No routed run of the gated design exists yet, and
+release 1.1 stays the signed-off release.
 
 Candidates
 ----------
@@ -313,13 +314,51 @@ corner, placement estimates) shows where the time goes::
 
 The branch needs a net as early as the H-tree's second level, which lies
 792 um away, and the buf_4 local feeder at the gates spends 0.44 ns on that
-wire. The next attempt must make the wide branches faster from the drive
-buffer down (a stronger drive and middle level, or a small H-tree over the
-branch's box), and give the local feeders of early branches a strong
-buffer near the H-tree node that they join, rather than steer them from
-above. It is judged with ``make check-tree-placed`` at both corners and on
-the global route. No routed run of the gated design exists yet, so none of
-the release 1.2 targets below has a figure.
+wire, at the end of the node's loaded net.
+
+Attempt 5: far feeders beside their node
+----------------------------------------
+
+A local feeder that joins a node more than 300 um away now moves beside
+that node and drives the long wire to its gates itself. On the same
+placement, with the SRAM window step relaxed for the trial, the branches
+landed within 0.163 ns of the ungated mean and the tree check passed. Then
+run16 went on with the flow scripts of c63f3de, which place the spare
+cells too, so the placement was made again::
+
+   placed: setup +0.001 ns, 75,933 cells, 2,232,261 um2 (62 %)
+   ungated register mean 2.224 ns slow, 1.081 ns fast; branches land within 0.164 ns of it; all registers 2.245 ns slow, 1.088 ns fast
+   slow   core_clk   10143  1.992 to 2.418    0.426    -0.261 to -0.159       119, mean 2.193 ns, worst -0.119 ns
+   fast   core_clk   10143  0.962 to 1.263    0.301    -0.112 to -0.032       119, mean 1.057 ns, worst +0.077 ns
+   CLOCK TREE PASS: 0 misses
+
+Every SRAM pin found a net in its window. After the tree, before its
+repair, setup is -0.402 ns and hold -0.143 ns (run15 at the same point:
+-0.551 and -0.164 ns). The placed area is 44,738 um2 above run15's (the
+spares 33,898 um2, the gates and their logic the rest), so the final
+utilization should come near 63.5 % against the limit of 63.96 %.
+
+run16 then went on through the tree's repair, the balance on global
+routes and the global route::
+
+   clock balance: ungated register mean 2.082 ns, all registers 2.100 ns slow on global routes
+   hold buffers 1603, cells 79781                                   (cts_repair; run15: 1265)
+   setup wns 0.046 ns, hold wns 0.099 ns (global routes)            (run15: 0.035 and 0.099)
+   Total overflow 0 on Metal2 to Metal5
+   slow   core_clk   10143  1.796 to 2.296    0.500    -0.301 to -0.096       119, mean 2.034 ns, worst -0.168 ns
+   fast   core_clk   10143  0.747 to 1.002    0.255    -0.120 to +0.011       119, mean 0.861 ns, worst -0.074 ns
+   FAIL macros: slow: u_fifo_1.u_sram.u_macro/A_CLK arrives 0.301 ns before the register mean (2.097 ns), limit 0.3 ns
+   FAIL macros: fast: u_fifo_9.u_sram.u_macro/A_CLK arrives 0.011 ns after the register mean (0.890 ns)
+   FAIL macros: fast: u_fifo_7.u_sram.u_macro/A_CLK arrives 0.011 ns after the register mean (0.890 ns)
+
+On global routes the skew is 0.500 ns at slow (0.494 ns in run15's final
+layout) and the port registers stay within 0.168 ns of their mean. Three
+SRAM pins lie 1 to 11 ps outside their window, the kind of miss that the
+ECO's SRAM pin trim is there to correct on the routed layout
+(``runs/clock_power.rst``),
+and the balance steers the slow corner only, so these two at fast are the
+ones to watch. With no overflow and timing met on global routes, the next
+step is one ``make signoff`` of this flow.
 
 Spare cells
 -----------
@@ -356,14 +395,19 @@ of 63.96 %, an estimate that no run has measured.
 Targets of release 1.2 and state
 --------------------------------
 
-============================================  ===================  ========================
-target                                        release 1.1 (run15)  release 1.2
-============================================  ===================  ========================
-sustained run (make power, typical SPEF)      65.2 mW              at most 53 mW, not run
-virus run at sign-off                         93.7 mW              at most 96.5 mW, not run
-clock tree in the virus run                   26.1 mW              at most 30 mW, not run
-candidate flops, groups of 8 or more          2,416 in 79 groups   55 in 4 groups by design
-hold buffers                                  1,313                at most 1,801, not run
-utilization, spare cells included             62.25 %              at most 63.96 %, not run
-register skew at slow (0.6 ns, 50 ps margin)  0.494 ns (final)     0.723 ns at placement
-============================================  ===================  ========================
+===========================================  =============================  ===============================================
+target                                       release 1.1 (run15)            release 1.2 (run16, attempt 5)
+===========================================  =============================  ===============================================
+sustained run (make power, typical SPEF)     65.2 mW                        at most 53 mW; not run
+virus run at sign-off                        93.7 mW                        at most 96.5 mW; not run
+clock tree in the virus run                  26.1 mW                        at most 30 mW; not run
+candidate flops, groups of 8 or more         2,416 in 79 groups             55 in 4 groups, by design
+hold buffers (at most 1,801)                 1,265 after the tree's repair  1,603 after the tree's repair
+utilization, spares included (63.96 %)       62.25 % final                  62 % placed, about 63.5 % final (estimate)
+skew at slow (0.6 ns, 50 ps margin)          0.494 ns final                 0.500 ns on global routes
+skew at fast                                 0.213 ns final                 0.255 ns on global routes
+SRAM pins in their window                    all, final                     9 of 12 on global routes, before the ECO's trim
+port registers within 0.25 ns of their mean  0.096 ns final                 0.168 ns on global routes
+setup / hold slack                           +0.131 / +0.037 ns sign-off    +0.046 / +0.099 ns on global routes (flow)
+GR overflow                                  0                              0
+===========================================  =============================  ===============================================

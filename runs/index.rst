@@ -163,13 +163,13 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - 76,438 without fill / 62.25 % final
      - clock_power.rst, release.rst
    * - run16
-     - 28cfc82 (release 1.2 RTL, clock gating), flow of 28cfc82, then the tree fixes of attempts 2 and 3
-     - placement; clock tree stage stopped in the SRAM step (attempts 1 to 3), check-tree-placed on trials of attempts 3 and 4 (skew 0.723 and 1.322 ns at slow)
-     - placed +0.001 / 0 (slow); after the tree -0.304 / -16.4 (attempt 3, unrepaired)
-     - -0.165 (after the tree, unrepaired)
+     - 28cfc82 (release 1.2 RTL, clock gating), flow of 28cfc82, then the tree fixes of attempts 2, 3 and 5 and the spare cells (c63f3de)
+     - attempts 1 to 3 stopped in the tree's SRAM step; attempt 5 to the global route, tree check passing at placement
+     - placed +0.001 / 0 (slow); global routes +0.046 / 0
+     - +0.099 on global routes (fast), 1,603 hold buffers after the tree's repair
+     - 0
      - \-
-     - \-
-     - 73,572 / 61 % placed
+     - 75,933 / 62 % placed with 157 spare groups
      - clock_gating.rst
    * - spares-1
      - 1338017, flow with the spare cells (before the tree changes of run16), three threads
