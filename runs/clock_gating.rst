@@ -7,9 +7,10 @@ covers release 1.2's job of putting them behind clock gates: the candidate
 table, the groups gated and left, the review, the proofs and the runs. The
 work is not finished. The RTL is frozen with its gates at 28cfc82. On the
 first gated placement the designed clock tree could not balance so many
-gated branches; the fifth attempt passes the tree check at placement
-(Attempts 1 to 5). No routed run of the gated design exists yet, and
-release 1.1 stays the signed-off release.
+gated branches; the fifth attempt passes the tree check at placement and
+global route (Attempts 1 to 5). A routed trial then failed its power run on
+the final netlist and missed the utilization, skew margin and SRAM window
+targets. Release 1.1 stays the signed-off release.
 
 Candidates
 ----------
@@ -357,8 +358,39 @@ SRAM pins lie 1 to 11 ps outside their window, the kind of miss that the
 ECO's SRAM pin trim is there to correct on the routed layout
 (``runs/clock_power.rst``),
 and the balance steers the slow corner only, so these two at fast are the
-ones to watch. With no overflow and timing met on global routes, the next
-step is one ``make signoff`` of this flow.
+ones to watch.
+
+run16 was then routed and taken through the ECO and the final stage with
+the same flow (``make final``), as a trial with no sign-off run::
+
+   router violations 0, antenna nets 1; after the ECO 0, after 1 antenna round and 0 buffer chains
+   routed: setup wns -0.056 ns (slow), hold wns 0.036 ns (fast); repaired: setup +0.076, hold +0.051 ns   (flow's own timing)
+   sram clock: clkbuf_r3_3_mid_0 (u_fifo_5.u_sram.u_macro) sg13g2_buf_4 -> sg13g2_buf_4, window margin -0.018 -> -0.018 ns
+   Design area 2306693 um^2 64% utilization                    (run15: 2239645 um^2)
+   slow   core_clk   10143  1.689 to 2.277    0.588    -0.285 to -0.021       119, mean 1.977 ns, worst -0.135 ns
+   fast   core_clk   10143  0.734 to 1.019    0.285    -0.106 to +0.026       119, mean 0.853 ns, worst +0.054 ns
+   FAIL macros: fast: u_fifo_5.u_sram.u_macro/A_CLK arrives 0.021 ns after the register mean (0.885 ns)
+   FAIL macros: fast: u_fifo_7.u_sram.u_macro/A_CLK arrives 0.025 ns after the register mean (0.885 ns)
+   FAIL macros: fast: u_fifo_9.u_sram.u_macro/A_CLK arrives 0.026 ns after the register mean (0.885 ns)
+   POWER FAIL .../power/virus.sim.log: BENCH ERROR 18011.8 ns: irq[4] rose before frame 0 ended (end seen 0, responses 0 of 72)
+
+Four misses came out of this trial, and each is the next work:
+
+- ``make power`` stopped: on the final netlist the virus run's
+  ``irq[4]`` rose before frame 0 ended, and the sustained run also wrote an
+  address outside the frame buffers (``AW 0x104ecc00 ID 3``). The RTL bench
+  passes and every gated unit is proven equal to its frozen version, so the
+  fault lies in the netlist or in its zero-delay simulation with 138 gates
+  (a gated flop that samples data changed on the same edge). It was not
+  found in this session, and no power figure of release 1.2 exists.
+- The final utilization is 64.11 % (2,306,693 um2), over the limit of
+  63.96 %: 67,048 um2 more than run15, of which the spares are 33,898 um2.
+  The hold buffers are 1,786 (limit 1,801; run15 1,313).
+- The skew at slow is 0.588 ns, inside 0.6 ns but not with the 50 ps margin
+  asked for.
+- Three FIFO clock pins end 21 to 26 ps after the register mean at the fast
+  corner. The ECO's trim found no smaller driver that passes its guards, and
+  the balance on global routes steers the slow corner only.
 
 Spare cells
 -----------
@@ -395,19 +427,20 @@ of 63.96 %, an estimate that no run has measured.
 Targets of release 1.2 and state
 --------------------------------
 
-===========================================  =============================  ===============================================
-target                                       release 1.1 (run15)            release 1.2 (run16, attempt 5)
-===========================================  =============================  ===============================================
-sustained run (make power, typical SPEF)     65.2 mW                        at most 53 mW; not run
-virus run at sign-off                        93.7 mW                        at most 96.5 mW; not run
-clock tree in the virus run                  26.1 mW                        at most 30 mW; not run
-candidate flops, groups of 8 or more         2,416 in 79 groups             55 in 4 groups, by design
-hold buffers (at most 1,801)                 1,265 after the tree's repair  1,603 after the tree's repair
-utilization, spares included (63.96 %)       62.25 % final                  62 % placed, about 63.5 % final (estimate)
-skew at slow (0.6 ns, 50 ps margin)          0.494 ns final                 0.500 ns on global routes
-skew at fast                                 0.213 ns final                 0.255 ns on global routes
-SRAM pins in their window                    all, final                     9 of 12 on global routes, before the ECO's trim
-port registers within 0.25 ns of their mean  0.096 ns final                 0.168 ns on global routes
-setup / hold slack                           +0.131 / +0.037 ns sign-off    +0.046 / +0.099 ns on global routes (flow)
-GR overflow                                  0                              0
-===========================================  =============================  ===============================================
+===========================================  ===========================  ============================================
+target                                       release 1.1 (run15)          release 1.2 (run16 trial, final stage)
+===========================================  ===========================  ============================================
+sustained run (make power, typical SPEF)     65.2 mW                      at most 53 mW; make power failed
+virus run at sign-off                        93.7 mW                      at most 96.5 mW; no sign-off run
+clock tree in the virus run                  26.1 mW                      at most 30 mW; not run
+candidate flops, groups of 8 or more         2,416 in 79 groups           55 in 4 groups, by design
+hold buffers (at most 1,801)                 1,313                        1,786
+utilization, spares included (63.96 %)       62.25 %                      64.11 %, missed
+skew at slow (0.6 ns, 50 ps margin)          0.494 ns                     0.588 ns, margin missed
+skew at fast                                 0.213 ns                     0.285 ns
+SRAM pins in their window                    all                          9 of 12; 3 up to 26 ps late at fast
+port registers within 0.25 ns of their mean  0.096 ns                     0.135 ns
+setup / hold slack                           +0.131 / +0.037 ns sign-off  +0.076 / +0.051 ns (flow's own, no sign-off)
+GR overflow                                  0                            0
+router violations, antenna nets              0, 0                         0, 0
+===========================================  ===========================  ============================================

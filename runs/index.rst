@@ -164,12 +164,12 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - clock_power.rst, release.rst
    * - run16
      - 28cfc82 (release 1.2 RTL, clock gating), flow of 28cfc82, then the tree fixes of attempts 2, 3 and 5 and the spare cells (c63f3de)
-     - attempts 1 to 3 stopped in the tree's SRAM step; attempt 5 to the global route, tree check passing at placement
-     - placed +0.001 / 0 (slow); global routes +0.046 / 0
-     - +0.099 on global routes (fast), 1,603 hold buffers after the tree's repair
+     - attempts 1 to 3 stopped in the tree's SRAM step; attempt 5 to the final stage (trial, no sign-off); make power failed on the final netlist
+     - placed +0.001 / 0 (slow); global routes +0.046 / 0; after the ECO +0.076 / 0 (flow's own)
+     - +0.051 after the ECO (flow's own, fast), 1,786 hold buffers
      - 0
-     - \-
-     - 75,933 / 62 % placed with 157 spare groups
+     - router 0, antenna 0
+     - 64.11 % final with 157 spare groups (limit 63.96 %)
      - clock_gating.rst
    * - spares-1
      - 1338017, flow with the spare cells (before the tree changes of run16), three threads
