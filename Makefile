@@ -294,6 +294,9 @@ check-bad-cases:
 	  > build/power_bad.log 2>&1; test $$? -eq 1
 	@grep -q "virus 150.00 mW does not exceed sustained 162.40 mW" build/power_bad.log
 	@grep -q "mbist annotates 84.0 % of the pins, under 90 %" build/power_bad.log
+	@python3 scripts/power_workloads.py --check-models tests/cases/power_bad/sequential.v --out build/power_models_bad \
+	  > build/power_models_bad.log 2>&1; test $$? -eq 1
+	@grep -q "sequential.v uses sequential cells without a nonblocking model: sg13g2_dlhq_1$$" build/power_models_bad.log
 	@python3 scripts/ir_hotspots.py tests/cases/ir_hotspots_bad tests/cases/ir_hotspots_bad/vcap.def \
 	  > build/ir_hotspots_bad.log 2>&1; test $$? -eq 1
 	@grep -q "HOT SPOT VDD window at (100, 150) um: 6.80 mV.*cause clock buffers" build/ir_hotspots_bad.log

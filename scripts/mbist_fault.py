@@ -9,7 +9,7 @@ import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_workloads import REPOSITORY, CheckError, cell_models, digest, run
+from power_workloads import REPOSITORY, CheckError, cell_models, check_sequential_models, digest, run
 
 BENCH = "tests/cases/mbist_fault/mbist_fault_tb.sv"
 CASES = "tests/cases/mbist_fault/cases.txt"
@@ -151,7 +151,10 @@ def build(view, netlist, macros, out, jobs):
     else:
         check_netlist_macros(netlist, macros)
         design = [netlist]
-    sources = [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), cell_models(kit, out),
+    cells = cell_models(kit, out)
+    if view != "rtl":
+        check_sequential_models(cells, netlist)
+    sources = [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), cells,
                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_1P_256x64_c2_bm_bist.v")] + design + \

@@ -74,6 +74,53 @@ def write_netlist(database, out):
 # The kit's cell models take their data, clock and reset from the delayed nets of their timing
 # checks. Verilator drives those of $setuphold but not those of $recrem, so every flop would
 # stay in reset. The copy reads the pins directly and drops the specify blocks.
+# The kit's flops are primitives whose outputs change in the active region. Without delays, a
+# flop behind more buffers or a clock gate then samples data that another flop has already
+# changed on the same edge: with 138 gates, run16's virus run raised irq[4] early and its
+# synthesized netlist failed an APB read, while sign-off's simulation of the same netlists
+# passed. The copy gives the flops and clock gates models with nonblocking assignments, and the
+# build stops on any other sequential cell.
+def flop_model(name, scan, inverted):
+    ports = ["Q"] + (["Q_N"] if inverted else []) + ["CLK", "D", "RESET_B"] + (["SCD", "SCE"] if scan else [])
+    data = "SCE ? SCD : D" if scan else "D"
+    lines = ["module %s (%s);" % (name, ", ".join(ports)),
+             "\toutput Q;" + ("\n\toutput Q_N;" if inverted else ""),
+             "\tinput %s;" % ", ".join(ports[2 if inverted else 1:]),
+             "\treg Q;", ""]
+    if inverted:
+        lines += ["\tassign Q_N = ~Q;"]
+    lines += ["\talways @(posedge CLK or negedge RESET_B)",
+              "\t\tif (!RESET_B) Q <= 1'b0;",
+              "\t\telse Q <= %s;" % data,
+              "endmodule"]
+    return "\n".join(lines)
+
+
+SEQUENTIAL_MODELS = {
+    "sg13g2_lgcp_1": """module sg13g2_lgcp_1 (GCLK, CLK, GATE);
+	output GCLK;
+	input CLK, GATE;
+	reg enable;
+
+	always_latch if (!CLK) enable = GATE;
+	assign GCLK = CLK & enable;
+endmodule""",
+    "sg13g2_slgcp_1": """module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+	output GCLK;
+	input GATE, CLK, SCE;
+	reg enable;
+
+	always_latch if (!CLK) enable = GATE | SCE;
+	assign GCLK = CLK & enable;
+endmodule""",
+}
+for drive in (1, 2):
+    SEQUENTIAL_MODELS["sg13g2_dfrbpq_%d" % drive] = flop_model("sg13g2_dfrbpq_%d" % drive, False, False)
+    SEQUENTIAL_MODELS["sg13g2_dfrbp_%d" % drive] = flop_model("sg13g2_dfrbp_%d" % drive, False, True)
+    SEQUENTIAL_MODELS["sg13g2_sdfrbpq_%d" % drive] = flop_model("sg13g2_sdfrbpq_%d" % drive, True, False)
+    SEQUENTIAL_MODELS["sg13g2_sdfrbp_%d" % drive] = flop_model("sg13g2_sdfrbp_%d" % drive, True, True)
+
+
 def cell_models(kit, out):
     source = os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
     with open(source) as handle:
@@ -83,10 +130,24 @@ def cell_models(kit, out):
     text = re.sub(r"\bdelayed_(\w+)", r"\1", text)
     if "delayed_" in text or "specify" in text:
         raise CheckError("%s: delayed nets or specify blocks left in the copy" % source)
+    for name, model in SEQUENTIAL_MODELS.items():
+        text, count = re.subn(r"^module %s\b.*?^endmodule\b" % name, model, text, flags=re.S | re.M)
+        if count != 1:
+            raise CheckError("%s: found %d models of %s" % (source, count, name))
     path = os.path.join(out, "sg13g2_stdcell.v")
     with open(path, "w") as handle:
         handle.write(text)
     return path
+
+
+def check_sequential_models(models, netlist):
+    with open(models) as handle:
+        bodies = dict(re.findall(r"^module (\w+)\b(.*?)^endmodule\b", handle.read(), flags=re.S | re.M))
+    with open(netlist) as handle:
+        used = set(re.findall(r"^\s*(sg13g2_\w+)\s", handle.read(), flags=re.M))
+    left = sorted(name for name in used if name in bodies and re.search(r"\bihp_(dff|latch)", bodies[name]))
+    if left:
+        raise CheckError("%s uses sequential cells without a nonblocking model: %s" % (netlist, ", ".join(left)))
 
 
 # SIMULATION BUILD
@@ -96,6 +157,7 @@ def build_bench(netlist, out, jobs):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     sram = os.path.join(kit, "sg13g2_sram", "verilog")
     cells = cell_models(kit, out)
+    check_sequential_models(cells, netlist)
     sources = [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), cells,
                os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
@@ -380,10 +442,19 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs and parallel runs")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each simulation")
     parser.add_argument("--check", metavar="CSV", help="only check an existing table")
+    parser.add_argument("--check-models", metavar="NETLIST",
+                        help="only check that every sequential cell of a netlist has a nonblocking model")
     arguments = parser.parse_args()
 
     if arguments.check:
         return finish(read_table(arguments.check))
+    if arguments.check_models:
+        out = os.path.abspath(arguments.out or os.path.join(os.environ.get("BUILD", "build/vcap"), "power"))
+        os.makedirs(out, exist_ok=True)
+        kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+        check_sequential_models(cell_models(kit, out), arguments.check_models)
+        print("POWER PASS every sequential cell of %s has a nonblocking model" % arguments.check_models)
+        return 0
 
     build = os.environ.get("BUILD", "build/vcap")
     database = os.path.abspath(arguments.database or os.path.join(build, "final.odb"))
