@@ -1848,7 +1848,12 @@ registers behind gates, the branches and sizes aim at the mean of the
 ungated registers, which the SRAM pins and the port registers share, and
 the parasitics are estimated again after each hook and each sizing pass. A
 local feeder that joins a node more than 300 um away moves beside that node
-and drives the long wire to its gates itself.
+and drives the long wire to its gates itself. Clock wires are estimated from
+the layers that the tree is routed on: 1.43 ohm/um and 0.170 fF/um across
+(Metal3, some Metal5) and 0.63 ohm/um and 0.166 fF/um up and down (Metal4).
+The platform's single figure of 2.49 ohm/um timed the long wires of the
+gated branches slow, so they were hooked too high and landed early once
+routed.
 The SRAM clock pins are hung as in release 1.0,
 on the input net of a tree buffer within 300 um, with targets of 0.18 ns
 (slow) and 0.16 ns (fast) before the register mean.

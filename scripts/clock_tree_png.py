@@ -65,14 +65,23 @@ def main():
             paint(image, scale, corners, OTHER_CELL, height)
 
     # CLOCK CELLS
-    # Drawn last and at least 3 pixels wide, larger masters on top.
+    # Drawn last and at least 3 pixels wide, larger masters on top. Clock gates go over all of
+    # them as 7-pixel squares with a white rim, so that they stand out among the buffers.
     counts = {}
     order = list(MASTER_COLORS)
     clock_cells.sort(key=lambda cell: order.index(cell[1]) if cell[1] in order else -1)
+    gates = []
     for corners, master in clock_cells:
-        color = GATE if "lgcp" in master else MASTER_COLORS.get(master, OTHER_CLOCK)
-        paint(image, scale, corners, color, height, least=3)
         counts[master] = counts.get(master, 0) + 1
+        if "lgcp" in master:
+            gates.append(corners)
+            continue
+        paint(image, scale, corners, MASTER_COLORS.get(master, OTHER_CLOCK), height, least=3)
+    for x1, y1, x2, y2 in gates:
+        x = int((x1 + x2) / 2 * scale)
+        y = height - int((y1 + y2) / 2 * scale)
+        image[max(0, y - 4):y + 5, max(0, x - 4):x + 5] = OTHER_CLOCK
+        image[max(0, y - 3):y + 4, max(0, x - 3):x + 4] = GATE
 
     write_png(arguments.png, image)
     print(f"wrote {arguments.png}: {width} x {height}")
