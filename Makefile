@@ -282,7 +282,7 @@ check-bad-cases:
 	@grep -q "spare_1_0_inv/Y drives 1 load outside the spares, for example u_regs.enable_q/D" build/spares_bad.log
 	@grep -q "spare_3_0_flop_0/CLK is on the clock net core_clk" build/spares_bad.log
 	@grep -q "spare_1_0_flop_1 is in a scan chain" build/spares_bad.log
-	@grep -q "BIST controller (u_mbist): 7 groups of its own, planned 8" build/spares_bad.log
+	@grep -q "BIST controller (u_mbist): 3 groups of its own, planned 4" build/spares_bad.log
 	@python3 scripts/check_tm2_spacing.py tests/cases/tm2_bad/vcap.def > build/tm2_bad.log 2>&1; test $$? -eq 1
 	@scripts/xcheck.sh --bad > build/xcheck_bad.log 2>&1; test $$? -eq 1
 	@grep -q "mbist_fail is unknown" build/xcheck_bad.log

@@ -1467,10 +1467,12 @@ there takes groups from further away and drives the longer wire with a
 group's ``buf_4``. We accept this to keep the area down.
 
 The register file and the BIST controller are where a late fix is most
-likely, so each gets eight groups of its own. They stand at the free places
+likely, so each gets four groups of its own. They stand at the free places
 nearest the median of the unit's flops, at least 40 um apart and each within
-R of the median. A point beside the unit's flops then sees 16 groups, twice
-the grid's eight. The units have
+R of the median. A point beside the unit's flops then sees 12 groups, half
+as many again as the grid's eight. The first population had eight a unit,
+and with them a trial on run16's placement ended at 63.97 % against the
+final utilization limit of 63.96 %. The units have
 no place until global placement, so the flow places every group right after
 it, and legalization moves the cells that the groups cover. In the placement
 of release 1.1 the register file's median is at (1445, 798) um, amid the
@@ -1481,7 +1483,7 @@ Names, ties and what the spares are kept out of:
 
 - A grid group is ``spare_<column>_<row>``, counting tiles from the core's
   south-west corner. The units' groups are ``spare_regs_<n>`` and
-  ``spare_mbist_<n>``, n from 0 to 7. A cell takes its group's name and its
+  ``spare_mbist_<n>``, n from 0 to 3. A cell takes its group's name and its
   name in the table (``spare_7_3_nand2_1``), and the tie nets are
   ``<group>_high`` and ``<group>_low``.
 - Every input is tied within its group as the table gives, and every output
@@ -1517,8 +1519,9 @@ its flops. It fails when any of these is found:
   a macro and two rows above and below it.
 
 The figures with the spares come from a run of the flow to the final
-database on release 1.1's netlist, and those without from release 1.1's own
-run.
+database on release 1.1's netlist with the first population (eight groups a
+unit), and those without from release 1.1's own run. Release 1.2 has 149
+groups (141 on the grid and four a unit), 2,235 cells and 32,169 um2.
 
 .. list-table::
    :header-rows: 1

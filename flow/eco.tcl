@@ -117,6 +117,10 @@ dict for {macro lead} $leads {
   set net [[[$block findInst $macro] findITerm A_CLK] getNet]
   dict lappend drivers [[$net getFirstOutput] getInst] $macro
 }
+set macro_base {}
+dict for {macro lead} $leads {
+  dict set macro_base $macro [pin_arrivals $macro/A_CLK]
+}
 set macro_report {}
 dict for {driver macros} $drivers {
   set name [$driver getName]
@@ -184,6 +188,57 @@ dict for {driver macros} $drivers {
   lappend macro_report [format "%s (%s) %s -> %s, window margin %.3f -> %.3f ns" \
     $name [join $macros " "] $original [lindex $best 1] $margin [lindex $best 0]]
 }
+
+# PIN BUFFERS
+# A pin that no size of its driver brings into its window and that still lies too early at the
+# slow corner gets a buffer of its own beside the macro. The master that leaves the pin the
+# widest margin in its window, with the slew at the pin under macro_slew_ns, is taken, and
+# without one the buffer is taken out again.
+proc macro_lead {macro} {
+  set now [pin_arrivals $macro/A_CLK]
+  set lead {}
+  foreach corner {slow fast} {
+    dict set lead $corner [expr {[dict get $::leads $macro $corner] - [dict get $now $corner] \
+      + [dict get $::macro_base $macro $corner]}]
+  }
+  return $lead
+}
+
+set pin_index 0
+dict for {macro lead} $leads {
+  set before_lead [macro_lead $macro]
+  set margin [window_margin $before_lead]
+  if {$margin >= 0.0 || [dict get $before_lead slow] < $macro_window - $macro_margin} {
+    continue
+  }
+  set iterm [[$block findInst $macro] findITerm A_CLK]
+  lassign [$iterm getAvgXY] found x y
+  set name clkbuf_macro_$pin_index
+  incr pin_index
+  # insert_buffer may add a number to the names that it is given, so the buffer is found again
+  # as the pin's new driver.
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $macro/A_CLK] \
+    -buffer_name $name -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+  set best ""
+  foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    replace_cell [get_cells $name] $master
+    set option [window_margin [macro_lead $macro]]
+    if {$option > 0.0 && [worst_slew [list $macro/A_CLK]] <= $macro_slew_ns
+        && ($best eq "" || $option > [lindex $best 0])} {
+      set best [list $option $master]
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [list $name]
+    lappend macro_report [format "%s: no buffer brings it into its window, margin %.3f ns" $macro $margin]
+    continue
+  }
+  replace_cell [get_cells $name] [lindex $best 1]
+  lappend macro_report [format "%s: own buffer %s (%s), window margin %.3f -> %.3f ns" \
+    $macro $name [lindex $best 1] $margin [lindex $best 0]]
+}
+
 foreach line $macro_report {
   puts "sram clock: $line"
 }

@@ -1,6 +1,6 @@
 # SPARE CELLS
 # Groups of spare gates and flops stand on a grid of tiles, one group a tile, for later changes in
-# metal only. The register file and the BIST controller get eight more groups each, beside their
+# metal only. The register file and the BIST controller get four more groups each, beside their
 # flops, so the groups go in after global placement and the legalizer moves the cells they cover.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,7 +13,7 @@ set lower_cells {flop_0 sg13g2_dfrbpq_1 tiehi sg13g2_tiehi tielo sg13g2_tielo fl
 set upper_cells {nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
   and2_0 sg13g2_and2_1 and2_1 sg13g2_and2_1 or2_0 sg13g2_or2_1 or2_1 sg13g2_or2_1 mux2 sg13g2_mux2_1
   inv sg13g2_inv_1 buf4 sg13g2_buf_4}
-set extra_groups 8
+set extra_groups 4
 
 proc row_width {cells} {
   set width 0

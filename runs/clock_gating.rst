@@ -392,6 +392,124 @@ Four misses came out of this trial, and each is the next work:
   corner. The ECO's trim found no smaller driver that passes its guards, and
   the balance on global routes steers the slow corner only.
 
+The power bench on the final netlist
+-----------------------------------
+
+Sign-off's simulation of run16's netlists (``signoff run --only
+gatesim,equiv,rtl`` on its build) passed every run, the virus and sustained
+ones from three random starts and from all ones, and the final netlist
+proved equal to the synthesized one and to the RTL. So the netlist was
+sound and the fault lay in ``make power``'s own simulation. That simulation
+takes the kit's Verilog cell models, whose flops are primitives that change
+Q in the active region. In a netlist without delays, a flop behind more
+buffers or behind a clock gate then samples data that another flop has
+already changed on the same edge. Release 1.1's netlist, with 66 gates,
+passed with the same models. With 138, the synthesized netlist failed an
+APB read (``read 0x004: PSLVERR`` at 748 ns) and the final one raised
+``irq[4]`` early. A copy of the gate models that latches
+on CLK alone, as Liberty reads, changed nothing: the virus run failed at
+the same 18,011.8 ns.
+
+``scripts/power_workloads.py`` (and the BIST fault bench, which uses the
+same copy) now models the flops and clock gates with nonblocking
+assignments and stops on any sequential cell that it has no such model
+for. Its bad case (``tests/cases/power_bad/sequential.v``, a latch) is in
+``make check-bad-cases``. On run16's final netlist the virus, sustained and
+BIST runs then passed::
+
+   virus      window 90644.3 to 95644.1 ns
+   sustained  window 110426.8 to 115426.6 ns
+   mbist      window 22097.0 to 27096.8 ns
+
+Attempt 6: clock wires estimated on their own layers
+----------------------------------------------------
+
+The skew of 0.588 ns in run16's routed trial came from two branches of the
+register file: ``g_lane[0].u_status_gate`` landed 0.34 ns before the
+register mean and ``g_lane[1].u_status_gate`` 0.20 ns after it. The early
+one joins a feeder beside the H-tree's first level and reaches its
+registers over 360 um and 450 um wires. It landed 0.19 ns early at
+placement, 0.27 ns on global routes and 0.36 ns after routing, so its long
+wires became faster at each step against the rest of the tree.
+
+The platform estimates a clock wire at 2.49 ohm/um and 0.145 fF/um. On
+run16's global routes the tree's nets above the leaves ran horizontally on
+Metal3 (87 %) and Metal5 (13 %) and vertically on Metal4, which gives
+1.43 ohm/um and 0.170 fF/um across and 0.63 ohm/um and 0.166 fF/um up and
+down. The tree was built on wires up to four times too resistive, so it
+hooked the branches with long wires too high. ``flow/corner_rc.tcl`` now
+sets the clock wire estimate from those layers (scaled per corner like
+every other estimate).
+
+Two trials that only resized the branch on global routes were tried first
+on run16's placement and dropped. Sizing each gated branch's drive and
+middle buffers in the balance stage (t1) slowed the early branches but
+left the register file's lane 0 status branch 0.23 ns early, put three
+SRAM pins out of their window and gave 1,035 ``sg13g2_buf_8`` leaves. A
+larger cost of 20 ps for each larger leaf size (t2) still left 940.
+
+Trial t3 took run16's placement through the tree, its repair, the balance
+and the global route with the new estimate, on seven threads::
+
+   hold buffers 1201, cells 79376                                 (cts_repair; run16: 1,603)
+   setup wns 0.045 ns, hold wns 0.074 ns (global routes)          (run16: 0.046 and 0.099)
+   slow   core_clk   10143  1.771 to 2.310    0.539    -0.326 to -0.084       119, mean 2.055 ns, worst -0.183 ns
+   fast   core_clk   10143  0.762 to 1.014    0.252    -0.126 to +0.024       119, mean 0.871 ns, worst -0.080 ns
+
+The register file's branches now land within 0.12 ns before the mean, and
+the registers span 1.844 to 2.310 ns at slow. The two burst buffers' clock
+pins set the early end, 0.30 and 0.33 ns before the mean, and four FIFO
+pins lie up to 24 ps after the mean at fast, both the kind that the ECO's
+SRAM pin trim corrects on the routed layout. On global routes the tree
+holds 1,502 hold buffers against run16's 1,777, and 5,154 um2 less cell
+area.
+
+t3 then went on through detailed route, the ECO and the final stage::
+
+   routed: setup wns 0.013 ns (slow), hold wns 0.012 ns (fast); repaired: setup +0.055, hold +0.052 ns   (flow's own)
+   router violations 0, antenna nets 0 after 1 antenna round
+   slow   core_clk   10143  1.676 to 2.199    0.522    -0.316 to -0.172       119, mean 1.950 ns, worst -0.136 ns
+   fast   core_clk   10143  0.725 to 0.968    0.243    -0.126 to -0.018       119, mean 0.831 ns, worst +0.068 ns
+   FAIL macros: slow: u_packer_1.u_buffer.u_macro/A_CLK arrives 0.316 ns before the register mean (1.992 ns), limit 0.3 ns
+   FAIL macros: slow: u_packer_0.u_buffer.u_macro/A_CLK arrives 0.311 ns before the register mean (1.992 ns), limit 0.3 ns
+   Design area 2301500 um^2 64% utilization
+
+The skew at slow is now 0.522 ns, 78 ps inside its limit, the FIFO pins are
+all in their window after the ECO's trim, and the hold buffers are 1,505.
+Two misses remained. The burst buffers' pins were 11 and 16 ps too early,
+and the ECO's trim found no size of their drivers that would take them
+later within its guards. And the final area was 2,301,500 um2, 63.97 % of
+the core, 194 um2 over the limit.
+
+Attempt 7: a buffer of its own for an early SRAM pin, and fewer spares
+-----------------------------------------------------------------------
+
+The ECO now gives an SRAM clock pin that no size of its driver brings into
+its window, and that lies too early at slow, a buffer of its own beside the
+macro, of the master that leaves the widest margin (``flow/eco.tcl``, pin
+buffers). On t3's routed database (t5)::
+
+   sram clock: u_packer_0.u_buffer.u_macro: own buffer clkbuf_macro_019065 (sg13g2_buf_8), window margin -0.013 -> 0.081 ns
+   sram clock: u_packer_1.u_buffer.u_macro: own buffer clkbuf_macro_119066 (sg13g2_buf_8), window margin -0.019 -> 0.081 ns
+
+After the ECO's route and the final stage, the tree check passed::
+
+   repaired: setup wns 0.055 ns, tns 0.000 ns (slow), hold wns 0.052 ns, tns 0.000 ns (fast)
+   slow   core_clk   10143  1.754 to 2.199    0.444    -0.238 to -0.153       119, mean 1.950 ns, worst -0.136 ns
+   fast   core_clk   10143  0.757 to 0.968    0.211    -0.077 to -0.018       119, mean 0.831 ns, worst +0.068 ns
+   CLOCK TREE PASS: 0 misses
+   Design area 2301548 um^2 64% utilization
+
+The burst buffers' pins no longer set the early end of the tree, so the
+skew at slow fell to 0.444 ns, 156 ps inside its limit.
+
+To bring the area under its limit the register file and the BIST
+controller now get four spare groups of their own instead of eight, so a
+point beside their flops sees 12 groups, half as many again as the grid
+gives (specification, Spare cells). That takes 8 groups and 1,727 um2 out,
+149 groups in all.
+
+
 Spare cells
 -----------
 

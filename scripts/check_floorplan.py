@@ -44,7 +44,7 @@ STATIC_PORTS = re.compile(r"test_mode$|scan_en$")
 # SPARE CELL TARGETS
 SPARE_REACH_UM = 300.0          # wire that the weakest spare output drives, twice the tile pitch
 SPARE_UNITS = [("regs", "u_regs", "register file"), ("mbist", "u_mbist", "BIST controller")]
-SPARE_UNIT_GROUPS = 8           # each unit's own groups, near the median of its flops
+SPARE_UNIT_GROUPS = 4           # each unit's own groups, near the median of its flops
 SPARE_HALO_UM = (4.8, 7.56)     # rows end this far beside a macro and above and below it
 SPARE_LOWER = [("flop_0", "sg13g2_dfrbpq_1"), ("tiehi", "sg13g2_tiehi"), ("tielo", "sg13g2_tielo"),
                ("flop_1", "sg13g2_dfrbpq_1")]

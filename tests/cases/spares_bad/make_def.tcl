@@ -78,7 +78,7 @@ foreach role {inv buf4} step {0 2} {
 # spare_2_0 loses a flop, and the BIST controller loses its last group.
 odb::dbInst_destroy [cell spare_2_0_flop_1]
 foreach inst [$block getInsts] {
-  if {[string match spare_mbist_7_* [$inst getName]]} {
+  if {[string match spare_mbist_3_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
 }

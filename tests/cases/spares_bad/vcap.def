@@ -176,7 +176,7 @@ ROW ROW_115_2 CoreSite 531360 446040 FS DO 163 BY 1 STEP 480 0 ;
 ROW ROW_116_2 CoreSite 531360 449820 N DO 163 BY 1 STEP 480 0 ;
 ROW ROW_117_2 CoreSite 531360 453600 FS DO 163 BY 1 STEP 480 0 ;
 ROW ROW_118_2 CoreSite 531360 457380 N DO 163 BY 1 STEP 480 0 ;
-COMPONENTS 385 ;
+COMPONENTS 265 ;
     - spare_0_0_and2_0 sg13g2_and2_1 + FIXED ( 77280 86940 ) N ;
     - spare_0_0_and2_1 sg13g2_and2_1 + FIXED ( 79680 86940 ) N ;
     - spare_0_0_buf4 sg13g2_buf_4 + FIXED ( 93120 86940 ) N ;
@@ -371,66 +371,6 @@ COMPONENTS 385 ;
     - spare_mbist_2_or2_1 sg13g2_or2_1 + FIXED ( 312000 211680 ) FS ;
     - spare_mbist_2_tiehi sg13g2_tiehi + FIXED ( 310080 207900 ) N ;
     - spare_mbist_2_tielo sg13g2_tielo + FIXED ( 312000 207900 ) N ;
-    - spare_mbist_3_and2_0 sg13g2_and2_1 + FIXED ( 164640 211680 ) FS ;
-    - spare_mbist_3_and2_1 sg13g2_and2_1 + FIXED ( 167040 211680 ) FS ;
-    - spare_mbist_3_buf4 sg13g2_buf_4 + FIXED ( 180480 211680 ) FS ;
-    - spare_mbist_3_flop_0 sg13g2_dfrbpq_1 + FIXED ( 156960 207900 ) N ;
-    - spare_mbist_3_flop_1 sg13g2_dfrbpq_1 + FIXED ( 173760 207900 ) N ;
-    - spare_mbist_3_inv sg13g2_inv_1 + FIXED ( 179040 211680 ) FS ;
-    - spare_mbist_3_mux2 sg13g2_mux2_1 + FIXED ( 174240 211680 ) FS ;
-    - spare_mbist_3_nand2_0 sg13g2_nand2_1 + FIXED ( 156960 211680 ) FS ;
-    - spare_mbist_3_nand2_1 sg13g2_nand2_1 + FIXED ( 158880 211680 ) FS ;
-    - spare_mbist_3_nor2_0 sg13g2_nor2_1 + FIXED ( 160800 211680 ) FS ;
-    - spare_mbist_3_nor2_1 sg13g2_nor2_1 + FIXED ( 162720 211680 ) FS ;
-    - spare_mbist_3_or2_0 sg13g2_or2_1 + FIXED ( 169440 211680 ) FS ;
-    - spare_mbist_3_or2_1 sg13g2_or2_1 + FIXED ( 171840 211680 ) FS ;
-    - spare_mbist_3_tiehi sg13g2_tiehi + FIXED ( 169920 207900 ) N ;
-    - spare_mbist_3_tielo sg13g2_tielo + FIXED ( 171840 207900 ) N ;
-    - spare_mbist_4_and2_0 sg13g2_and2_1 + FIXED ( 234720 113400 ) FS ;
-    - spare_mbist_4_and2_1 sg13g2_and2_1 + FIXED ( 237120 113400 ) FS ;
-    - spare_mbist_4_buf4 sg13g2_buf_4 + FIXED ( 250560 113400 ) FS ;
-    - spare_mbist_4_flop_0 sg13g2_dfrbpq_1 + FIXED ( 227040 109620 ) N ;
-    - spare_mbist_4_flop_1 sg13g2_dfrbpq_1 + FIXED ( 243840 109620 ) N ;
-    - spare_mbist_4_inv sg13g2_inv_1 + FIXED ( 249120 113400 ) FS ;
-    - spare_mbist_4_mux2 sg13g2_mux2_1 + FIXED ( 244320 113400 ) FS ;
-    - spare_mbist_4_nand2_0 sg13g2_nand2_1 + FIXED ( 227040 113400 ) FS ;
-    - spare_mbist_4_nand2_1 sg13g2_nand2_1 + FIXED ( 228960 113400 ) FS ;
-    - spare_mbist_4_nor2_0 sg13g2_nor2_1 + FIXED ( 230880 113400 ) FS ;
-    - spare_mbist_4_nor2_1 sg13g2_nor2_1 + FIXED ( 232800 113400 ) FS ;
-    - spare_mbist_4_or2_0 sg13g2_or2_1 + FIXED ( 239520 113400 ) FS ;
-    - spare_mbist_4_or2_1 sg13g2_or2_1 + FIXED ( 241920 113400 ) FS ;
-    - spare_mbist_4_tiehi sg13g2_tiehi + FIXED ( 240000 109620 ) N ;
-    - spare_mbist_4_tielo sg13g2_tielo + FIXED ( 241920 109620 ) N ;
-    - spare_mbist_5_and2_0 sg13g2_and2_1 + FIXED ( 304800 162540 ) N ;
-    - spare_mbist_5_and2_1 sg13g2_and2_1 + FIXED ( 307200 162540 ) N ;
-    - spare_mbist_5_buf4 sg13g2_buf_4 + FIXED ( 320640 162540 ) N ;
-    - spare_mbist_5_flop_0 sg13g2_dfrbpq_1 + FIXED ( 297120 158760 ) FS ;
-    - spare_mbist_5_flop_1 sg13g2_dfrbpq_1 + FIXED ( 313920 158760 ) FS ;
-    - spare_mbist_5_inv sg13g2_inv_1 + FIXED ( 319200 162540 ) N ;
-    - spare_mbist_5_mux2 sg13g2_mux2_1 + FIXED ( 314400 162540 ) N ;
-    - spare_mbist_5_nand2_0 sg13g2_nand2_1 + FIXED ( 297120 162540 ) N ;
-    - spare_mbist_5_nand2_1 sg13g2_nand2_1 + FIXED ( 299040 162540 ) N ;
-    - spare_mbist_5_nor2_0 sg13g2_nor2_1 + FIXED ( 300960 162540 ) N ;
-    - spare_mbist_5_nor2_1 sg13g2_nor2_1 + FIXED ( 302880 162540 ) N ;
-    - spare_mbist_5_or2_0 sg13g2_or2_1 + FIXED ( 309600 162540 ) N ;
-    - spare_mbist_5_or2_1 sg13g2_or2_1 + FIXED ( 312000 162540 ) N ;
-    - spare_mbist_5_tiehi sg13g2_tiehi + FIXED ( 310080 158760 ) FS ;
-    - spare_mbist_5_tielo sg13g2_tielo + FIXED ( 312000 158760 ) FS ;
-    - spare_mbist_6_and2_0 sg13g2_and2_1 + FIXED ( 164640 162540 ) N ;
-    - spare_mbist_6_and2_1 sg13g2_and2_1 + FIXED ( 167040 162540 ) N ;
-    - spare_mbist_6_buf4 sg13g2_buf_4 + FIXED ( 180480 162540 ) N ;
-    - spare_mbist_6_flop_0 sg13g2_dfrbpq_1 + FIXED ( 156960 158760 ) FS ;
-    - spare_mbist_6_flop_1 sg13g2_dfrbpq_1 + FIXED ( 173760 158760 ) FS ;
-    - spare_mbist_6_inv sg13g2_inv_1 + FIXED ( 179040 162540 ) N ;
-    - spare_mbist_6_mux2 sg13g2_mux2_1 + FIXED ( 174240 162540 ) N ;
-    - spare_mbist_6_nand2_0 sg13g2_nand2_1 + FIXED ( 156960 162540 ) N ;
-    - spare_mbist_6_nand2_1 sg13g2_nand2_1 + FIXED ( 158880 162540 ) N ;
-    - spare_mbist_6_nor2_0 sg13g2_nor2_1 + FIXED ( 160800 162540 ) N ;
-    - spare_mbist_6_nor2_1 sg13g2_nor2_1 + FIXED ( 162720 162540 ) N ;
-    - spare_mbist_6_or2_0 sg13g2_or2_1 + FIXED ( 169440 162540 ) N ;
-    - spare_mbist_6_or2_1 sg13g2_or2_1 + FIXED ( 171840 162540 ) N ;
-    - spare_mbist_6_tiehi sg13g2_tiehi + FIXED ( 169920 158760 ) FS ;
-    - spare_mbist_6_tielo sg13g2_tielo + FIXED ( 171840 158760 ) FS ;
     - spare_regs_0_and2_0 sg13g2_and2_1 + FIXED ( 515040 113400 ) FS ;
     - spare_regs_0_and2_1 sg13g2_and2_1 + FIXED ( 517440 113400 ) FS ;
     - spare_regs_0_buf4 sg13g2_buf_4 + FIXED ( 530880 113400 ) FS ;
@@ -491,66 +431,6 @@ COMPONENTS 385 ;
     - spare_regs_3_or2_1 sg13g2_or2_1 + FIXED ( 452160 113400 ) FS ;
     - spare_regs_3_tiehi sg13g2_tiehi + FIXED ( 450240 109620 ) N ;
     - spare_regs_3_tielo sg13g2_tielo + FIXED ( 452160 109620 ) N ;
-    - spare_regs_4_and2_0 sg13g2_and2_1 + FIXED ( 585120 113400 ) FS ;
-    - spare_regs_4_and2_1 sg13g2_and2_1 + FIXED ( 587520 113400 ) FS ;
-    - spare_regs_4_buf4 sg13g2_buf_4 + FIXED ( 600960 113400 ) FS ;
-    - spare_regs_4_flop_0 sg13g2_dfrbpq_1 + FIXED ( 577440 109620 ) N ;
-    - spare_regs_4_flop_1 sg13g2_dfrbpq_1 + FIXED ( 594240 109620 ) N ;
-    - spare_regs_4_inv sg13g2_inv_1 + FIXED ( 599520 113400 ) FS ;
-    - spare_regs_4_mux2 sg13g2_mux2_1 + FIXED ( 594720 113400 ) FS ;
-    - spare_regs_4_nand2_0 sg13g2_nand2_1 + FIXED ( 577440 113400 ) FS ;
-    - spare_regs_4_nand2_1 sg13g2_nand2_1 + FIXED ( 579360 113400 ) FS ;
-    - spare_regs_4_nor2_0 sg13g2_nor2_1 + FIXED ( 581280 113400 ) FS ;
-    - spare_regs_4_nor2_1 sg13g2_nor2_1 + FIXED ( 583200 113400 ) FS ;
-    - spare_regs_4_or2_0 sg13g2_or2_1 + FIXED ( 589920 113400 ) FS ;
-    - spare_regs_4_or2_1 sg13g2_or2_1 + FIXED ( 592320 113400 ) FS ;
-    - spare_regs_4_tiehi sg13g2_tiehi + FIXED ( 590400 109620 ) N ;
-    - spare_regs_4_tielo sg13g2_tielo + FIXED ( 592320 109620 ) N ;
-    - spare_regs_5_and2_0 sg13g2_and2_1 + FIXED ( 515040 15120 ) FS ;
-    - spare_regs_5_and2_1 sg13g2_and2_1 + FIXED ( 517440 15120 ) FS ;
-    - spare_regs_5_buf4 sg13g2_buf_4 + FIXED ( 530880 15120 ) FS ;
-    - spare_regs_5_flop_0 sg13g2_dfrbpq_1 + FIXED ( 507360 11340 ) N ;
-    - spare_regs_5_flop_1 sg13g2_dfrbpq_1 + FIXED ( 524160 11340 ) N ;
-    - spare_regs_5_inv sg13g2_inv_1 + FIXED ( 529440 15120 ) FS ;
-    - spare_regs_5_mux2 sg13g2_mux2_1 + FIXED ( 524640 15120 ) FS ;
-    - spare_regs_5_nand2_0 sg13g2_nand2_1 + FIXED ( 507360 15120 ) FS ;
-    - spare_regs_5_nand2_1 sg13g2_nand2_1 + FIXED ( 509280 15120 ) FS ;
-    - spare_regs_5_nor2_0 sg13g2_nor2_1 + FIXED ( 511200 15120 ) FS ;
-    - spare_regs_5_nor2_1 sg13g2_nor2_1 + FIXED ( 513120 15120 ) FS ;
-    - spare_regs_5_or2_0 sg13g2_or2_1 + FIXED ( 519840 15120 ) FS ;
-    - spare_regs_5_or2_1 sg13g2_or2_1 + FIXED ( 522240 15120 ) FS ;
-    - spare_regs_5_tiehi sg13g2_tiehi + FIXED ( 520320 11340 ) N ;
-    - spare_regs_5_tielo sg13g2_tielo + FIXED ( 522240 11340 ) N ;
-    - spare_regs_6_and2_0 sg13g2_and2_1 + FIXED ( 515040 211680 ) FS ;
-    - spare_regs_6_and2_1 sg13g2_and2_1 + FIXED ( 517440 211680 ) FS ;
-    - spare_regs_6_buf4 sg13g2_buf_4 + FIXED ( 530880 211680 ) FS ;
-    - spare_regs_6_flop_0 sg13g2_dfrbpq_1 + FIXED ( 507360 207900 ) N ;
-    - spare_regs_6_flop_1 sg13g2_dfrbpq_1 + FIXED ( 524160 207900 ) N ;
-    - spare_regs_6_inv sg13g2_inv_1 + FIXED ( 529440 211680 ) FS ;
-    - spare_regs_6_mux2 sg13g2_mux2_1 + FIXED ( 524640 211680 ) FS ;
-    - spare_regs_6_nand2_0 sg13g2_nand2_1 + FIXED ( 507360 211680 ) FS ;
-    - spare_regs_6_nand2_1 sg13g2_nand2_1 + FIXED ( 509280 211680 ) FS ;
-    - spare_regs_6_nor2_0 sg13g2_nor2_1 + FIXED ( 511200 211680 ) FS ;
-    - spare_regs_6_nor2_1 sg13g2_nor2_1 + FIXED ( 513120 211680 ) FS ;
-    - spare_regs_6_or2_0 sg13g2_or2_1 + FIXED ( 519840 211680 ) FS ;
-    - spare_regs_6_or2_1 sg13g2_or2_1 + FIXED ( 522240 211680 ) FS ;
-    - spare_regs_6_tiehi sg13g2_tiehi + FIXED ( 520320 207900 ) N ;
-    - spare_regs_6_tielo sg13g2_tielo + FIXED ( 522240 207900 ) N ;
-    - spare_regs_7_and2_0 sg13g2_and2_1 + FIXED ( 444960 64260 ) N ;
-    - spare_regs_7_and2_1 sg13g2_and2_1 + FIXED ( 447360 64260 ) N ;
-    - spare_regs_7_buf4 sg13g2_buf_4 + FIXED ( 460800 64260 ) N ;
-    - spare_regs_7_flop_0 sg13g2_dfrbpq_1 + FIXED ( 437280 60480 ) FS ;
-    - spare_regs_7_flop_1 sg13g2_dfrbpq_1 + FIXED ( 454080 60480 ) FS ;
-    - spare_regs_7_inv sg13g2_inv_1 + FIXED ( 459360 64260 ) N ;
-    - spare_regs_7_mux2 sg13g2_mux2_1 + FIXED ( 454560 64260 ) N ;
-    - spare_regs_7_nand2_0 sg13g2_nand2_1 + FIXED ( 437280 64260 ) N ;
-    - spare_regs_7_nand2_1 sg13g2_nand2_1 + FIXED ( 439200 64260 ) N ;
-    - spare_regs_7_nor2_0 sg13g2_nor2_1 + FIXED ( 441120 64260 ) N ;
-    - spare_regs_7_nor2_1 sg13g2_nor2_1 + FIXED ( 443040 64260 ) N ;
-    - spare_regs_7_or2_0 sg13g2_or2_1 + FIXED ( 449760 64260 ) N ;
-    - spare_regs_7_or2_1 sg13g2_or2_1 + FIXED ( 452160 64260 ) N ;
-    - spare_regs_7_tiehi sg13g2_tiehi + FIXED ( 450240 60480 ) FS ;
-    - spare_regs_7_tielo sg13g2_tielo + FIXED ( 452160 60480 ) FS ;
     - u_fifo_0.u_sram.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 109600 269820 ) N ;
     - u_mbist.addr_q_0 sg13g2_sdfrbpq_1 + PLACED ( 233600 211340 ) N ;
     - u_mbist.addr_q_1 sg13g2_sdfrbpq_1 + PLACED ( 245600 211340 ) N ;
@@ -573,7 +453,7 @@ SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER ;
     - VSS ( * VSS ) + USE GROUND ;
 END SPECIALNETS
-NETS 55 ;
+NETS 39 ;
     - core_clk ( PIN core_clk ) ( spare_3_0_flop_0 CLK ) ( u_regs.stride_q CLK ) ( u_regs.irq_q CLK ) ( u_regs.enable_q CLK ) ( u_regs.base_q_1 CLK ) ( u_regs.base_q_0 CLK )
       ( u_mbist.state_q_1 CLK ) ( u_mbist.state_q_0 CLK ) ( u_mbist.fail_q CLK ) ( u_mbist.addr_q_1 CLK ) ( u_mbist.addr_q_0 CLK ) + USE CLOCK ;
     - eco_enable ( u_regs.enable_q D ) ( spare_1_0_inv Y ) + USE SIGNAL ;
@@ -643,28 +523,8 @@ NETS 55 ;
       ( spare_mbist_2_or2_0 A ) ( spare_mbist_2_or2_0 B ) ( spare_mbist_2_and2_1 B ) ( spare_mbist_2_and2_1 A ) ( spare_mbist_2_and2_0 B ) ( spare_mbist_2_and2_0 A ) ( spare_mbist_2_nor2_1 B ) ( spare_mbist_2_nor2_1 A )
       ( spare_mbist_2_nor2_0 B ) ( spare_mbist_2_nor2_0 A ) ( spare_mbist_2_nand2_1 B ) ( spare_mbist_2_nand2_1 A ) ( spare_mbist_2_nand2_0 B ) ( spare_mbist_2_nand2_0 A ) ( spare_mbist_2_flop_1 CLK ) ( spare_mbist_2_flop_1 D )
       ( spare_mbist_2_tielo L_LO ) ( spare_mbist_2_flop_0 CLK ) ( spare_mbist_2_flop_0 D ) + USE SIGNAL ;
-    - spare_mbist_3_high ( spare_mbist_3_flop_1 RESET_B ) ( spare_mbist_3_tiehi L_HI ) ( spare_mbist_3_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_mbist_3_low ( spare_mbist_3_buf4 A ) ( spare_mbist_3_inv A ) ( spare_mbist_3_mux2 S ) ( spare_mbist_3_mux2 A1 ) ( spare_mbist_3_mux2 A0 ) ( spare_mbist_3_or2_1 A ) ( spare_mbist_3_or2_1 B )
-      ( spare_mbist_3_or2_0 A ) ( spare_mbist_3_or2_0 B ) ( spare_mbist_3_and2_1 B ) ( spare_mbist_3_and2_1 A ) ( spare_mbist_3_and2_0 B ) ( spare_mbist_3_and2_0 A ) ( spare_mbist_3_nor2_1 B ) ( spare_mbist_3_nor2_1 A )
-      ( spare_mbist_3_nor2_0 B ) ( spare_mbist_3_nor2_0 A ) ( spare_mbist_3_nand2_1 B ) ( spare_mbist_3_nand2_1 A ) ( spare_mbist_3_nand2_0 B ) ( spare_mbist_3_nand2_0 A ) ( spare_mbist_3_flop_1 CLK ) ( spare_mbist_3_flop_1 D )
-      ( spare_mbist_3_tielo L_LO ) ( spare_mbist_3_flop_0 CLK ) ( spare_mbist_3_flop_0 D ) + USE SIGNAL ;
-    - spare_mbist_4_high ( spare_mbist_4_flop_1 RESET_B ) ( spare_mbist_4_tiehi L_HI ) ( spare_mbist_4_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_mbist_4_low ( spare_mbist_4_buf4 A ) ( spare_mbist_4_inv A ) ( spare_mbist_4_mux2 S ) ( spare_mbist_4_mux2 A1 ) ( spare_mbist_4_mux2 A0 ) ( spare_mbist_4_or2_1 A ) ( spare_mbist_4_or2_1 B )
-      ( spare_mbist_4_or2_0 A ) ( spare_mbist_4_or2_0 B ) ( spare_mbist_4_and2_1 B ) ( spare_mbist_4_and2_1 A ) ( spare_mbist_4_and2_0 B ) ( spare_mbist_4_and2_0 A ) ( spare_mbist_4_nor2_1 B ) ( spare_mbist_4_nor2_1 A )
-      ( spare_mbist_4_nor2_0 B ) ( spare_mbist_4_nor2_0 A ) ( spare_mbist_4_nand2_1 B ) ( spare_mbist_4_nand2_1 A ) ( spare_mbist_4_nand2_0 B ) ( spare_mbist_4_nand2_0 A ) ( spare_mbist_4_flop_1 CLK ) ( spare_mbist_4_flop_1 D )
-      ( spare_mbist_4_tielo L_LO ) ( spare_mbist_4_flop_0 CLK ) ( spare_mbist_4_flop_0 D ) + USE SIGNAL ;
-    - spare_mbist_5_high ( spare_mbist_5_flop_1 RESET_B ) ( spare_mbist_5_tiehi L_HI ) ( spare_mbist_5_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_mbist_5_low ( spare_mbist_5_buf4 A ) ( spare_mbist_5_inv A ) ( spare_mbist_5_mux2 S ) ( spare_mbist_5_mux2 A1 ) ( spare_mbist_5_mux2 A0 ) ( spare_mbist_5_or2_1 A ) ( spare_mbist_5_or2_1 B )
-      ( spare_mbist_5_or2_0 A ) ( spare_mbist_5_or2_0 B ) ( spare_mbist_5_and2_1 B ) ( spare_mbist_5_and2_1 A ) ( spare_mbist_5_and2_0 B ) ( spare_mbist_5_and2_0 A ) ( spare_mbist_5_nor2_1 B ) ( spare_mbist_5_nor2_1 A )
-      ( spare_mbist_5_nor2_0 B ) ( spare_mbist_5_nor2_0 A ) ( spare_mbist_5_nand2_1 B ) ( spare_mbist_5_nand2_1 A ) ( spare_mbist_5_nand2_0 B ) ( spare_mbist_5_nand2_0 A ) ( spare_mbist_5_flop_1 CLK ) ( spare_mbist_5_flop_1 D )
-      ( spare_mbist_5_tielo L_LO ) ( spare_mbist_5_flop_0 CLK ) ( spare_mbist_5_flop_0 D ) + USE SIGNAL ;
-    - spare_mbist_6_high ( spare_mbist_6_flop_1 RESET_B ) ( spare_mbist_6_tiehi L_HI ) ( spare_mbist_6_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_mbist_6_low ( spare_mbist_6_buf4 A ) ( spare_mbist_6_inv A ) ( spare_mbist_6_mux2 S ) ( spare_mbist_6_mux2 A1 ) ( spare_mbist_6_mux2 A0 ) ( spare_mbist_6_or2_1 A ) ( spare_mbist_6_or2_1 B )
-      ( spare_mbist_6_or2_0 A ) ( spare_mbist_6_or2_0 B ) ( spare_mbist_6_and2_1 B ) ( spare_mbist_6_and2_1 A ) ( spare_mbist_6_and2_0 B ) ( spare_mbist_6_and2_0 A ) ( spare_mbist_6_nor2_1 B ) ( spare_mbist_6_nor2_1 A )
-      ( spare_mbist_6_nor2_0 B ) ( spare_mbist_6_nor2_0 A ) ( spare_mbist_6_nand2_1 B ) ( spare_mbist_6_nand2_1 A ) ( spare_mbist_6_nand2_0 B ) ( spare_mbist_6_nand2_0 A ) ( spare_mbist_6_flop_1 CLK ) ( spare_mbist_6_flop_1 D )
-      ( spare_mbist_6_tielo L_LO ) ( spare_mbist_6_flop_0 CLK ) ( spare_mbist_6_flop_0 D ) + USE SIGNAL ;
-    - spare_mbist_7_high + USE SIGNAL ;
-    - spare_mbist_7_low + USE SIGNAL ;
+    - spare_mbist_3_high + USE SIGNAL ;
+    - spare_mbist_3_low + USE SIGNAL ;
     - spare_regs_0_high ( spare_regs_0_flop_1 RESET_B ) ( spare_regs_0_tiehi L_HI ) ( spare_regs_0_flop_0 RESET_B ) + USE SIGNAL ;
     - spare_regs_0_low ( spare_regs_0_buf4 A ) ( spare_regs_0_inv A ) ( spare_regs_0_mux2 S ) ( spare_regs_0_mux2 A1 ) ( spare_regs_0_mux2 A0 ) ( spare_regs_0_or2_1 A ) ( spare_regs_0_or2_1 B )
       ( spare_regs_0_or2_0 A ) ( spare_regs_0_or2_0 B ) ( spare_regs_0_and2_1 B ) ( spare_regs_0_and2_1 A ) ( spare_regs_0_and2_0 B ) ( spare_regs_0_and2_0 A ) ( spare_regs_0_nor2_1 B ) ( spare_regs_0_nor2_1 A )
@@ -685,25 +545,5 @@ NETS 55 ;
       ( spare_regs_3_or2_0 A ) ( spare_regs_3_or2_0 B ) ( spare_regs_3_and2_1 B ) ( spare_regs_3_and2_1 A ) ( spare_regs_3_and2_0 B ) ( spare_regs_3_and2_0 A ) ( spare_regs_3_nor2_1 B ) ( spare_regs_3_nor2_1 A )
       ( spare_regs_3_nor2_0 B ) ( spare_regs_3_nor2_0 A ) ( spare_regs_3_nand2_1 B ) ( spare_regs_3_nand2_1 A ) ( spare_regs_3_nand2_0 B ) ( spare_regs_3_nand2_0 A ) ( spare_regs_3_flop_1 CLK ) ( spare_regs_3_flop_1 D )
       ( spare_regs_3_tielo L_LO ) ( spare_regs_3_flop_0 CLK ) ( spare_regs_3_flop_0 D ) + USE SIGNAL ;
-    - spare_regs_4_high ( spare_regs_4_flop_1 RESET_B ) ( spare_regs_4_tiehi L_HI ) ( spare_regs_4_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_regs_4_low ( spare_regs_4_buf4 A ) ( spare_regs_4_inv A ) ( spare_regs_4_mux2 S ) ( spare_regs_4_mux2 A1 ) ( spare_regs_4_mux2 A0 ) ( spare_regs_4_or2_1 A ) ( spare_regs_4_or2_1 B )
-      ( spare_regs_4_or2_0 A ) ( spare_regs_4_or2_0 B ) ( spare_regs_4_and2_1 B ) ( spare_regs_4_and2_1 A ) ( spare_regs_4_and2_0 B ) ( spare_regs_4_and2_0 A ) ( spare_regs_4_nor2_1 B ) ( spare_regs_4_nor2_1 A )
-      ( spare_regs_4_nor2_0 B ) ( spare_regs_4_nor2_0 A ) ( spare_regs_4_nand2_1 B ) ( spare_regs_4_nand2_1 A ) ( spare_regs_4_nand2_0 B ) ( spare_regs_4_nand2_0 A ) ( spare_regs_4_flop_1 CLK ) ( spare_regs_4_flop_1 D )
-      ( spare_regs_4_tielo L_LO ) ( spare_regs_4_flop_0 CLK ) ( spare_regs_4_flop_0 D ) + USE SIGNAL ;
-    - spare_regs_5_high ( spare_regs_5_flop_1 RESET_B ) ( spare_regs_5_tiehi L_HI ) ( spare_regs_5_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_regs_5_low ( spare_regs_5_buf4 A ) ( spare_regs_5_inv A ) ( spare_regs_5_mux2 S ) ( spare_regs_5_mux2 A1 ) ( spare_regs_5_mux2 A0 ) ( spare_regs_5_or2_1 A ) ( spare_regs_5_or2_1 B )
-      ( spare_regs_5_or2_0 A ) ( spare_regs_5_or2_0 B ) ( spare_regs_5_and2_1 B ) ( spare_regs_5_and2_1 A ) ( spare_regs_5_and2_0 B ) ( spare_regs_5_and2_0 A ) ( spare_regs_5_nor2_1 B ) ( spare_regs_5_nor2_1 A )
-      ( spare_regs_5_nor2_0 B ) ( spare_regs_5_nor2_0 A ) ( spare_regs_5_nand2_1 B ) ( spare_regs_5_nand2_1 A ) ( spare_regs_5_nand2_0 B ) ( spare_regs_5_nand2_0 A ) ( spare_regs_5_flop_1 CLK ) ( spare_regs_5_flop_1 D )
-      ( spare_regs_5_tielo L_LO ) ( spare_regs_5_flop_0 CLK ) ( spare_regs_5_flop_0 D ) + USE SIGNAL ;
-    - spare_regs_6_high ( spare_regs_6_flop_1 RESET_B ) ( spare_regs_6_tiehi L_HI ) ( spare_regs_6_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_regs_6_low ( spare_regs_6_buf4 A ) ( spare_regs_6_inv A ) ( spare_regs_6_mux2 S ) ( spare_regs_6_mux2 A1 ) ( spare_regs_6_mux2 A0 ) ( spare_regs_6_or2_1 A ) ( spare_regs_6_or2_1 B )
-      ( spare_regs_6_or2_0 A ) ( spare_regs_6_or2_0 B ) ( spare_regs_6_and2_1 B ) ( spare_regs_6_and2_1 A ) ( spare_regs_6_and2_0 B ) ( spare_regs_6_and2_0 A ) ( spare_regs_6_nor2_1 B ) ( spare_regs_6_nor2_1 A )
-      ( spare_regs_6_nor2_0 B ) ( spare_regs_6_nor2_0 A ) ( spare_regs_6_nand2_1 B ) ( spare_regs_6_nand2_1 A ) ( spare_regs_6_nand2_0 B ) ( spare_regs_6_nand2_0 A ) ( spare_regs_6_flop_1 CLK ) ( spare_regs_6_flop_1 D )
-      ( spare_regs_6_tielo L_LO ) ( spare_regs_6_flop_0 CLK ) ( spare_regs_6_flop_0 D ) + USE SIGNAL ;
-    - spare_regs_7_high ( spare_regs_7_flop_1 RESET_B ) ( spare_regs_7_tiehi L_HI ) ( spare_regs_7_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_regs_7_low ( spare_regs_7_buf4 A ) ( spare_regs_7_inv A ) ( spare_regs_7_mux2 S ) ( spare_regs_7_mux2 A1 ) ( spare_regs_7_mux2 A0 ) ( spare_regs_7_or2_1 A ) ( spare_regs_7_or2_1 B )
-      ( spare_regs_7_or2_0 A ) ( spare_regs_7_or2_0 B ) ( spare_regs_7_and2_1 B ) ( spare_regs_7_and2_1 A ) ( spare_regs_7_and2_0 B ) ( spare_regs_7_and2_0 A ) ( spare_regs_7_nor2_1 B ) ( spare_regs_7_nor2_1 A )
-      ( spare_regs_7_nor2_0 B ) ( spare_regs_7_nor2_0 A ) ( spare_regs_7_nand2_1 B ) ( spare_regs_7_nand2_1 A ) ( spare_regs_7_nand2_0 B ) ( spare_regs_7_nand2_0 A ) ( spare_regs_7_flop_1 CLK ) ( spare_regs_7_flop_1 D )
-      ( spare_regs_7_tielo L_LO ) ( spare_regs_7_flop_0 CLK ) ( spare_regs_7_flop_0 D ) + USE SIGNAL ;
 END NETS
 END DESIGN
