@@ -1869,7 +1869,11 @@ either edge of its window at either corner it resizes the buffer that drives
 it (``sg13g2_buf_2`` to ``sg13g2_buf_16``). A size is taken only if it widens
 the pin's margin and keeps the skew under 0.57 ns, the insertion delay under
 2.95 ns and the slew at the buffer's sinks under 0.20 ns at the slow corner,
-since the leaves behind that buffer move with the pin.
+since the leaves behind that buffer move with the pin. A pin that no size
+of its driver brings into its window, and that lies too early at the slow
+corner, gets a buffer of its own beside the macro (``sg13g2_buf_2`` to
+``sg13g2_buf_8``, whichever leaves the widest margin with the slew at the
+pin under 0.20 ns).
 
 Placement estimates miss the detours of clock wires around the FIFO macros,
 which block both vertical layers, and those detours put the FIFO array's
