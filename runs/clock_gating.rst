@@ -510,6 +510,77 @@ gives (specification, Spare cells). That takes 8 groups and 1,727 um2 out,
 149 groups in all.
 
 
+run17: make signoff of f90d3d8
+------------------------------
+
+run17 is one ``make signoff`` from a clean clone of f90d3d8 (the clock wire
+estimate, before attempt 7) on eight threads. Its layout came out equal to
+t3's, figure for figure. Sign-off passed and so did every own check but the
+clock tree's, on the two burst buffer pins of t3::
+
+   SIGNOFF PASS vcap: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   CLOCK TREE FAIL: 2 misses                              (u_packer_0 and u_packer_1, 0.311 and 0.316 ns early at slow)
+   SCAN SHIFT PASS: 9 chains, 10228 flops, 1331 cycles at 40 ns
+   POWER PASS virus 105.08 mW over sustained 47.47 mW
+   IR MAP PASS: VDD 4.08 mV, VSS 3.63 mV, limit 19.2 mV
+   MBIST FAULT PASS 10 of 10 cases as expected, tests/cases/mbist_fault/cases.txt
+   LIBERTY PASS: 0 misses, bound 0.050 ns
+
+=======================================  ===================  ===================
+figure                                   release 1.1 (run15)  run17
+=======================================  ===================  ===================
+sustained run (make power)               65.21 mW             47.47 mW
+BIST, first FIFO pair / burst buffer 0   57.72 / 55.82 mW     38.38 / 36.55 mW
+virus run (make power)                   95.04 mW             105.08 mW
+virus run at sign-off                    93.72 mW             103.66 mW
+clock tree in the virus run (sign-off)   26.13 mW             35.24 mW
+sequential group (sign-off)              50.23 mW             50.73 mW
+setup / hold slack (sign-off)            +0.131 / +0.037 ns   +0.058 / +0.054 ns
+IR drop at the virus power (sign-off)    3.63 mV, 0.30 %      4.05 mV, 0.34 %
+utilization                              62.25 %              63.97 %
+hold buffers                             1,313                1,505
+=======================================  ===================  ===================
+
+The sustained run meets its target of 53 mW with 5.5 mW to spare, and both
+BIST windows fall by a third. The virus run, with every gate held open,
+misses its bound of 96.5 mW: its clock tree grew by 9.1 mW to 35.2 mW,
+over its bound of 30 mW, and accounts for all of the rise. Timed with the
+clocks' own activity and test_mode holding every gate open (typical corner,
+final SPEF), the clock cells of run17 draw 24.0 mW against 19.6 mW in
+run15. The largest items are the 543 gated leaves of ``sg13g2_buf_8``
+(6.27 mW, against 28 such leaves and 0.30 mW in run15), the 104 local
+feeders (1.95 mW against 0.43 mW), the gates' drive buffers (1.92 mW
+against 0.83 mW) and the gates themselves (0.88 mW for 138, 0.42 mW for
+66). The leaves became ``sg13g2_buf_8`` where the sizing by arrival pulls
+the gated registers towards the ungated mean, which it has aimed at since
+attempt 3. So the power of the tree is the next work.
+
+Trial t6: leaves of at most ``sg13g2_buf_4``
+-------------------------------------------
+
+To see how much of the tree's power the large leaves cost, run17's
+placement was taken through the tree, its repair, the balance and the
+global route with the leaves limited to ``sg13g2_buf_2`` and
+``sg13g2_buf_4`` in both the tree script and the balance (t6, four
+threads, not in the flow). The SRAM step then found no net in the window
+for ``u_packer_0``, so for this trial it took the best net without the
+early limit. On global routes, against run17's global route with the same
+timing of the clock cells (typical corner, placement estimates, every gate
+open)::
+
+   run17   clock cells 24.28 mW   leaves: 543 buf_8 gated, 113 buf_8 ungated
+   t6      clock cells 21.65 mW   leaves: 892 buf_4 and 380 buf_2 gated, none of buf_8
+   t6      slow   core_clk   10143  1.712 to 2.280    0.568    -0.390 to -0.147       119, mean 2.029 ns, worst -0.166 ns
+   t6      setup wns 0.002 ns, hold wns 0.087 ns (global routes); 1,182 hold buffers after the tree's repair
+
+Timed this way, run17's clock cells draw 4.5 mW more than run15's on the
+final layouts (sign-off counts 9.1 mW more for the whole tree). Smaller
+leaves save 2.6 mW, and cost 46 ps of skew and the burst buffers' window,
+so they are not enough alone. The rest lies in the gated structure (a
+drive buffer, and often a middle level, for each of 138 gates, and 104
+local feeders against 29). That is the next work, with the virus run's
+bound of 96.5 mW and the tree's 30 mW as its aim.
+
 Spare cells
 -----------
 

@@ -171,6 +171,42 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - router 0, antenna 0
      - 64.11 % final with 157 spare groups (limit 63.96 %)
      - clock_gating.rst
+   * - run16-t1, run16-t2
+     - 28cfc82, flow of c63f3de with the gated branches' drive and middle buffers sized on global routes (t2 also with 20 ps a leaf size step); from run16's placement, seven threads
+     - global route (t2 the balance only); dropped
+     - global routes +0.036 / 0 (t1)
+     - +0.095 (t1, global routes)
+     - 0
+     - \-
+     - 1,035 and 940 leaves of buf_8
+     - clock_gating.rst
+   * - run16-t3
+     - 28cfc82, flow of f90d3d8 (clock wire estimate from the tree's layers); from run16's placement, seven threads
+     - final database, tree check failing on the two burst buffer pins (0.311 and 0.316 ns early at slow); no sign-off
+     - global routes +0.045 / 0; after the ECO +0.055 / 0 (flow's own)
+     - +0.052 after the ECO (flow's own), 1,505 hold buffers
+     - 0
+     - router 0, antenna 0
+     - 63.97 % final, 157 spare groups
+     - clock_gating.rst
+   * - run16-t5
+     - 28cfc82, ECO of 8a314dc (own buffer for an early SRAM pin) on run16-t3's routed database, seven threads
+     - final database, tree check passing (skew 0.444 ns at slow); no sign-off
+     - +0.055 / 0 after the ECO (flow's own)
+     - +0.052 after the ECO (flow's own)
+     - 0
+     - router 0, antenna 0
+     - 63.97 % final, 157 spare groups
+     - clock_gating.rst
+   * - run17
+     - 28cfc82, flow of f90d3d8
+     - make signoff from a clean clone; SIGNOFF PASS, own tree check failing (two burst buffer pins early at slow), every other own check passing; virus 103.7 mW and clock tree 35.2 mW at sign-off over their bounds
+     - sign-off +0.058 / 0 (slow)
+     - +0.054 at sign-off (fast), 1,505 hold buffers
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 79,827 without fill / 63.97 %
+     - clock_gating.rst
    * - spares-1
      - 1338017, flow with the spare cells (before the tree changes of run16), three threads
      - final database; no sign-off run
