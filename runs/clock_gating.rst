@@ -8,9 +8,12 @@ table, the groups gated and left, the review, the proofs and the runs. The
 work is not finished. The RTL is frozen with its gates at 28cfc82. On the
 first gated placement the designed clock tree could not balance so many
 gated branches; the fifth attempt passes the tree check at placement and
-global route (Attempts 1 to 5). A routed trial then failed its power run on
-the final netlist and missed the utilization, skew margin and SRAM window
-targets. Release 1.1 stays the signed-off release.
+global route (Attempts 1 to 5). The power bench's own models then raced on
+the gated clocks, and the clock tree needed a wire estimate of its own
+layers and an ECO buffer for early SRAM pins (Attempts 6 and 7). run18, a
+``make signoff`` of deb58d0, passes sign-off and every own check and meets
+the sustained target, but its virus run and its clock tree exceed their
+bounds. Release 1.1 stays the signed-off release.
 
 Candidates
 ----------
@@ -581,6 +584,48 @@ drive buffer, and often a middle level, for each of 138 gates, and 104
 local feeders against 29). That is the next work, with the virus run's
 bound of 96.5 mW and the tree's 30 mW as its aim.
 
+run18: make signoff of deb58d0
+------------------------------
+
+run18 is one ``make signoff`` from a clean clone of deb58d0 (attempt 7 on
+top of run17's flow) on seven threads::
+
+   make signoff CPUS=8-14 THREADS=7 SIGNOFF_FLAGS=--record     # run18, commit deb58d0
+
+   SIGNOFF PASS vcap: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   sram clock: u_packer_1.u_buffer.u_macro: own buffer clkbuf_macro_019114 (sg13g2_buf_8), window margin -0.016 -> 0.081 ns
+   slow   core_clk   10143  1.764 to 2.211    0.446    -0.236 to -0.147       119, mean 1.968 ns, worst -0.147 ns
+   fast   core_clk   10143  0.755 to 0.959    0.204    -0.098 to -0.020       119, mean 0.838 ns, worst -0.056 ns
+   CLOCK TREE PASS: 0 misses
+   POWER PASS virus 104.57 mW over sustained 47.32 mW
+   Design area 2299662 um^2 64% utilization
+
+Only ``u_packer_1`` needed its own buffer this time; ``u_packer_0`` landed
+in its window. Every own check passed (list in the table of the targets
+below). ``make clock-power`` on its final database, with
+``scripts/gating_candidates.py`` against run15's runs, leaves 55 flops in 4
+groups of eight or more that are clocked in every cycle and hold still
+(``axi_awaddr``, ``irq``, ``u_regs.busy_q``, ``u_lane_*.pk_space``, each
+with its reason in Gated and left), against 2,416 in 79 groups in
+release 1.1::
+
+   virus        Clock group 35.294 mW   Sequential 51.487 mW
+   sustained    Clock group 12.179 mW   Sequential 17.413 mW
+   mbist        Clock group 11.442 mW   Sequential 15.024 mW
+   mbist_buffer Clock group 11.442 mW   Sequential 14.967 mW
+   virus, by role: gated leaf 1,272 cells 16.60 mW, gated branch 278 cells 7.67 mW,
+                   leaf 435 cells 5.86 mW, branch 224 cells 4.19 mW, clock gate 138 cells 0.81 mW
+
+In the virus run the gated leaves and branches draw 24.3 mW of the tree's
+35.3 mW (the clock-power flow's own figure; sign-off gives 34.8 mW).
+
+.. image:: clock_tree_run18.png
+   :alt: run18's clock tree over the floorplan, the 138 clock gates marked
+
+The picture is run18's final database (``scripts/clock_tree_png.py``):
+clock gates as magenta squares with a white rim, and the tree's buffers
+blue (buf_2), green (buf_4), yellow (buf_8) and red (buf_16).
+
 Spare cells
 -----------
 
@@ -617,19 +662,34 @@ Targets of release 1.2 and state
 --------------------------------
 
 ===========================================  ===========================  ============================================
-target                                       release 1.1 (run15)          release 1.2 (run16 trial, final stage)
+target                                       release 1.1 (run15)          run18 (deb58d0)
 ===========================================  ===========================  ============================================
-sustained run (make power, typical SPEF)     65.2 mW                      at most 53 mW; make power failed
-virus run at sign-off                        93.7 mW                      at most 96.5 mW; no sign-off run
-clock tree in the virus run                  26.1 mW                      at most 30 mW; not run
-candidate flops, groups of 8 or more         2,416 in 79 groups           55 in 4 groups, by design
-hold buffers (at most 1,801)                 1,313                        1,786
-utilization, spares included (63.96 %)       62.25 %                      64.11 %, missed
-skew at slow (0.6 ns, 50 ps margin)          0.494 ns                     0.588 ns, margin missed
-skew at fast                                 0.213 ns                     0.285 ns
-SRAM pins in their window                    all                          9 of 12; 3 up to 26 ps late at fast
-port registers within 0.25 ns of their mean  0.096 ns                     0.135 ns
-setup / hold slack                           +0.131 / +0.037 ns sign-off  +0.076 / +0.051 ns (flow's own, no sign-off)
-GR overflow                                  0                            0
-router violations, antenna nets              0, 0                         0, 0
+sustained run (make power, at most 53 mW)    65.21 mW                     47.32 mW, met
+BIST windows, FIFO pair / burst buffer       57.72 / 55.82 mW             38.27 / 36.45 mW, met
+virus run at sign-off (at most 96.5 mW)      93.72 mW                     103.15 mW, missed
+clock tree in the virus run (at most 30 mW)  26.13 mW                     34.77 mW, missed
+sequential group, virus run (sign-off)       50.23 mW                     50.69 mW
+virus run over the sustained and BIST runs   yes                          yes (make power 104.57 mW)
+flops behind a gate                          3,836 behind 66 gates        7,691 behind 138 gates
+candidate flops, groups of 8 or more         2,416 in 79 groups           55 in 4 groups, each with its reason
+clock buffers                                2,079                        2,229, of which one SRAM pin buffer
+spare cells                                  none                         149 groups, 2,235 cells, 32,171 um2
+hold buffers (at most 1,801)                 1,313                        1,550
+utilization, spares included (63.96 %)       62.25 %                      63.91 %
+insertion at slow / fast (at most 3.0 ns)    1.789 to 2.283 / 0.770 to    1.764 to 2.211 / 0.755 to 0.959 ns
+                                             0.983 ns
+skew at slow (0.6 ns, 50 ps margin)          0.494 ns                     0.446 ns
+skew at fast                                 0.213 ns                     0.204 ns
+SRAM pins before the mean, slow              0.280 to 0.098 ns            0.236 to 0.147 ns
+SRAM pins before the mean, fast              0.110 to 0.022 ns            0.098 to 0.020 ns
+port registers from their mean, slow / fast  0.096 / 0.052 ns             0.147 / 0.056 ns
+setup / hold slack (sign-off)                +0.131 / +0.037 ns           +0.093 / +0.055 ns
+IR drop at the virus power (sign-off)        3.63 mV, 0.30 %              4.01 mV, 0.33 %
+hot spots                                    none                         none
+router violations, antenna nets, DRC, LVS    0, 0, 0, clean               0, 0, 0, clean
 ===========================================  ===========================  ============================================
+
+Sign-off times the clock gates' enables within its setup and hold checks,
+which passed in every mode and corner; it reports no separate gating slack.
+The two power misses are release 1.2's open work. Release 1.1 stays the
+signed-off release, and no release run of run18 stands as a release.

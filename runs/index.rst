@@ -207,6 +207,24 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - main deck 0, router 0, antenna 0
      - 79,827 without fill / 63.97 %
      - clock_gating.rst
+   * - run17-t6
+     - 28cfc82, flow of deb58d0 with leaves of at most buf_4 and no early limit in the SRAM step (trial only); from run17's placement, four threads
+     - global route; clock cells 21.65 mW against run17's 24.28 mW (typical, every gate open), skew 0.568 ns at slow, tree check failing
+     - global routes +0.002 / 0
+     - +0.087 (global routes), 1,182 hold buffers after the tree's repair
+     - 0
+     - \-
+     - 1,272 gated leaves of buf_2 and buf_4
+     - clock_gating.rst
+   * - run18
+     - 28cfc82, flow of deb58d0 (release 1.2 candidate), seven threads
+     - make signoff from a clean clone; SIGNOFF PASS, every own check passing; virus 103.1 mW and clock tree 34.8 mW at sign-off over their bounds, so not released
+     - sign-off +0.093 / 0 (slow), +1.441 typical, +1.632 fast
+     - +0.055 at sign-off (fast), +0.165 (slow), 1,550 hold buffers
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 79,746 without fill / 63.91 %
+     - clock_gating.rst
    * - spares-1
      - 1338017, flow with the spare cells (before the tree changes of run16), three threads
      - final database; no sign-off run
