@@ -626,6 +626,26 @@ The picture is run18's final database (``scripts/clock_tree_png.py``):
 clock gates as magenta squares with a white rim, and the tree's buffers
 blue (buf_2), green (buf_4), yellow (buf_8) and red (buf_16).
 
+Trials t7 and t8: the whole register mean as the aim
+----------------------------------------------------
+
+With the ECO's pin buffer in place, the SRAM step need no longer hold the
+tree's aim at the ungated registers. t7 and t8 took run18's placement
+through the global route with every register as the aim of the branches,
+leaves and balance, and with no early limit in the SRAM step; t8 also kept
+the leaves at ``sg13g2_buf_4`` at most (seven threads each, not in the
+flow). Against run18's global route, timed as above::
+
+   run18   clock cells 24.02 mW
+   t7      clock cells 23.95 mW   633 leaves of buf_8   slow   core_clk   10143  1.876 to 2.476    0.600 ...
+   t8      clock cells 21.70 mW   no leaf of buf_8      slow   core_clk   10143  1.833 to 2.553    0.719 ...
+
+The aim moves with the gated branches, 0.14 ns later than run18's, so the
+leaves of t7 grew as before and the SRAM pins ended up to 0.39 ns early;
+t8 saves the same 2.3 mW as t6 and breaks the skew limit. Neither is a
+fix. The gated branches need a lighter structure that still lands near the
+ungated registers, which is the next attempt.
+
 Spare cells
 -----------
 

@@ -216,6 +216,15 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - \-
      - 1,272 gated leaves of buf_2 and buf_4
      - clock_gating.rst
+   * - run18-t7, run18-t8
+     - 28cfc82, flow of deb58d0 with every register as the tree's aim and no early limit in the SRAM step (t8 also leaves of at most buf_4); from run18's placement, seven threads
+     - global route; clock cells 23.95 and 21.70 mW against run18's 24.02 mW (typical, every gate open); skew 0.600 and 0.719 ns at slow, tree check failing; dropped
+     - global routes -0.012 / -0.032 (t7), +0.037 / 0 (t8)
+     - +0.059 and +0.078 (global routes); 1,179 and 1,105 hold buffers after the tree's repair
+     - 0
+     - \-
+     - \-
+     - clock_gating.rst
    * - run18
      - 28cfc82, flow of deb58d0 (release 1.2 candidate), seven threads
      - make signoff from a clean clone; SIGNOFF PASS, every own check passing; virus 103.1 mW and clock tree 34.8 mW at sign-off over their bounds, so not released
