@@ -396,7 +396,7 @@ Four misses came out of this trial, and each is the next work:
   the balance on global routes steers the slow corner only.
 
 The power bench on the final netlist
------------------------------------
+------------------------------------
 
 Sign-off's simulation of run16's netlists (``signoff run --only
 gatesim,equiv,rtl`` on its build) passed every run, the virus and sustained
@@ -559,7 +559,7 @@ the gated registers towards the ungated mean, which it has aimed at since
 attempt 3. So the power of the tree is the next work.
 
 Trial t6: leaves of at most ``sg13g2_buf_4``
--------------------------------------------
+--------------------------------------------
 
 To see how much of the tree's power the large leaves cost, run17's
 placement was taken through the tree, its repair, the balance and the
