@@ -57,10 +57,12 @@ that mean arrival. The figures of the release layout (run15, extracted,
 The Liberty views carry the same latencies in their clock-to-output and
 setup arcs.
 
-APB accesses cross into core_clk and back, so core_clk must run while
-software uses the registers, at no less than about 0.6 times the pclk
-frequency. Otherwise every access fails with PSLVERR by the bridge's
-timeout after 15 pclk cycles. An access takes about twelve pclk cycles.
+APB accesses cross into core_clk and back, and an access takes about
+twelve pclk cycles. core_clk must run at 0.6 times the pclk frequency or
+faster from the setup phase of an access to its completion. Otherwise the
+access can fail by the bridge's timeout, wait until core_clk runs again or
+be performed later, and the next access can complete with the
+acknowledge and read data of the one before it.
 
 Resets
 ------
@@ -68,9 +70,11 @@ Resets
 ``rst_n`` resets the core and the AXI port, and ``presetn`` resets the APB
 side. Both are active low and may be asserted asynchronously. Each is
 released inside the block through its own two-flop synchronizer, so the
-chip need not synchronize the release. Each must stay low for at least
-100 ns. The specification derives that length. The two need no order
-between them and may overlap in any way.
+chip need not synchronize the release. ``rst_n`` stays low for at least
+100 ns, and ``presetn`` stays low for at least 100 ns and at least six
+core_clk periods. The specification derives these lengths (Resets,
+Minimum length). The two need no order between them and may overlap in any
+way.
 
 - ``rst_n`` alone clears the capture units, FIFOs, lanes, packers, the AXI
   master and every register. The AXI outputs are idle and ``axi_bready`` is

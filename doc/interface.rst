@@ -32,11 +32,12 @@ Clocks and resets
      - APB reset, active low, asserted asynchronously, released through a
        synchronizer
 
-Each reset has a minimum length of 100 ns (five ``pclk`` cycles and twelve
-``core_clk`` cycles).
-The specification derives that figure from the pipelines and handshakes that
-each reset must clear. Either reset may be asserted alone at any time, and
-the two may overlap in any way.
+``rst_n`` stays low for at least 100 ns (five ``pclk`` cycles and twelve
+``core_clk`` cycles). ``presetn`` stays low for at least 100 ns and at
+least six ``core_clk`` periods.
+The specification derives these lengths from the pipelines and handshakes
+that each reset must clear. Either reset may be asserted alone at any time,
+and the two may overlap in any way.
 
 Video
 -----
@@ -82,7 +83,8 @@ Lines and fields
 
 A channel is captured while its ``CH_CTRL.ENABLE`` bit is set. After
 ``ENABLE`` rises the unit waits for the first active line of field 0, that
-is the first SAV with ``F = 0`` and ``V = 0`` after a code with ``V = 1``.
+is the first SAV with ``F = 0`` and ``V = 0`` after an accepted code with
+``V = 1`` or ``F = 1``.
 Capture then goes on field after field.
 
 - Active lines of a field are numbered k = 0, 1, 2 from the first SAV with
@@ -164,12 +166,13 @@ Frame buffer
 ------------
 
 Output line k of field F of channel n is written at byte address
-``FRAME_BASE(n) + (2k + F) * LINE_STRIDE(n)``. A line of W pixels is 2W bytes
-in ceil(W / 4) beats of eight bytes, little endian, the first pixel pair in
-bytes 0 to 3. It goes out in bursts of 16 beats, the last burst of a line
-holding the rest. For W = 720 that is eleven bursts of 16 beats and one of 4.
-A last beat with only one pixel pair has ``WSTRB = 0x0F``. Every other beat
-has ``WSTRB = 0xFF``.
+``FRAME_BASE(n) + (2k + F) * LINE_STRIDE(n)`` modulo 2^32, and a line that
+runs past the top of the address space goes on at address 0. A line of W
+pixels is 2W bytes in ceil(W / 4) beats of eight bytes, little endian, the
+first pixel pair in bytes 0 to 3. It goes out in bursts of 16 beats, the
+last burst of a line holding the rest. For W = 720 that is eleven bursts of
+16 beats and one of 4. A last beat with only one pixel pair has
+``WSTRB = 0x0F``. Every other beat has ``WSTRB = 0xFF``.
 
 ``FRAME_BASE``, ``LINE_STRIDE``, ``STEP`` and ``OUT_WIDTH`` are shadowed at
 the start of each frame. A frame starts for the lane and the packer when its
@@ -242,11 +245,15 @@ The master follows AXI4. Every output comes from a register.
   within one ID. ``axi_bready`` is high whenever the master is out of reset.
 - A response with ``BRESP`` of SLVERR or DECERR sets ``ERR_STATUS.BRESP[n]``
   for channel n = ``axi_bid``. A response whose ID has no burst outstanding
-  is dropped and sets ``ERR_STATUS.STRAY``.
+  is dropped and sets only ``ERR_STATUS.STRAY``, whatever its ``BRESP``.
 - ``irq``: when a frame ends, the master waits for the responses to every
   burst of that frame (all outstanding bursts of the channel at the moment
   the frame's last burst is sent), then sets ``IRQ_STATUS[n]``. An error
-  response counts as a response, so the interrupt still rises.
+  response counts as a response, so the interrupt still rises. The frame
+  end reaches the master after the lane has read all 360 line FIFO words
+  (input pixel pairs) of the frame's last line, one word in at most ten
+  cycles while one of the channel's two burst-buffer slots is free, so
+  ``IRQ_STATUS[n]`` is set after the later of that and the last response.
 
 While ``rst_n`` is low, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
 are low, and every burst in flight is forgotten. The DRAM port must be reset

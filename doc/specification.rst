@@ -425,9 +425,9 @@ Arbiter and AXI master
   crosses 4 KB.
 - W data leaves in AW order. The W path starts reading the slot at the
   grant and raises WVALID without waiting for AWREADY, since a slave may
-  hold AWREADY until it sees WVALID. The first beat is ready within three
-  cycles of AWVALID and, with nothing contending for the burst buffer,
-  leaves at most four cycles after the AW handshake.
+  hold AWREADY until it sees WVALID. With the W channel idle at the AW
+  handshake, nothing contending for the burst buffer and WREADY high, the
+  first beat leaves at most four cycles after the AW handshake.
 - The frame-end tag goes on the channel's last closed slot when that slot
   is READY and not being granted in that cycle. Otherwise it goes to the
   master directly, registered.
@@ -440,7 +440,9 @@ Arbiter and AXI master
   ends with no burst between them give one interrupt.
 - The set comes no earlier than the cycle after the last response is taken,
   and at most one cycle after the master has both the tag and that
-  response.
+  response. With the frame end already at the master, ``IRQ_STATUS[n]`` is
+  set at the second core_clk edge after the edge that takes the last
+  response (BVALID and BREADY high), and ``irq[n]`` rises at the third.
 - Per channel the master counts bursts from grant to response, for the tag
   and the limit of four, and from the AW handshake to response, for stray
   responses. A response whose ID has no address outstanding is dropped and
@@ -463,10 +465,17 @@ The register file takes a request in four states (read, check, write,
 acknowledge), so the acknowledge rises at most seven core_clk periods
 (58 ns) after the request. With two synchronizer passes each way an access
 takes about twelve pclk cycles from its setup edge to completion, one at a
-time. The bridge fails an access that has waited 15 pclk cycles for its
-acknowledge. A normal acknowledge comes within 118 ns, well inside those
-300 ns, as long as core_clk runs at no less than about 0.6 times the pclk
-frequency.
+time. The bridge fails an access that has waited 15 pclk cycles (300 ns)
+for its acknowledge. The acknowledge reaches the bridge within seven
+core_clk periods and three pclk cycles of the request, 118 ns at 120 MHz
+and 293 ns with core_clk at 0.6 times the pclk frequency, inside those
+300 ns. core_clk must therefore run at that rate or faster from the setup
+phase of an access to its completion (Himeji-VCAP integration notes,
+Clocks). The timeout acts only while the acknowledge has not risen. Once
+it has, the bridge waits for it to fall, so a core_clk that stops then
+holds the access until it runs again. An access that timed out may still
+be performed by the core, and its late acknowledge then completes the next
+access with the timed-out access's read data.
 
 Reads have no side effects, but W1C writes are not idempotent. The bridge
 therefore passes an access to the core only when it sampled the access's
@@ -1251,30 +1260,38 @@ Minimum length
 Every flop with a reset clears asynchronously, and the data-only flops of
 the pipelines are qualified by flops that do, so no pipeline needs a clock
 edge while it is in reset. The length is set by the handshakes between the
-domains. Below, Tc = 8.333 ns and Tp = 20 ns.
+domains. Below, Tp = 20 ns and Tc is the core_clk period: 8.333 ns at
+120 MHz, and up to 33.3 ns at 0.6 times the pclk frequency, the slowest
+core_clk allowed while software uses the registers (Register file and APB
+crossing).
 
 - ``rst_n``, 13 ns. The core side of the crossing needs no length, because
   after release it serves no request that was already high. The bridge must
   see the core reset, which stays low for the pulse L and one to three core
   edges of release. A pclk flop samples it for certain when L + Tc >= Tp
-  and its aperture, so L >= 12 ns, and we take 13 ns. This matters only
-  for an access that the core had already answered, since the timeout fails
-  any other.
-- ``presetn``, 12 ns. The register file may be in the middle of a request
-  when the bridge clears. It finishes it and drops its acknowledge at most
-  6 Tc (50 ns) after ``presetn`` falls. The bridge's acknowledge synchronizer
-  first samples at least 2 Tp after ``presetn`` rises, so L + 2 Tp > 6 Tc
-  and setup, L > 11 ns, and we take 12 ns.
+  and its aperture, so L >= 12 ns at Tc = 8.333 ns, and we take 13 ns. A
+  slower core_clk needs less. This matters only for an access that the
+  core had already answered, since the timeout fails any other.
+- ``presetn``, six core_clk periods. The register file may be in the
+  middle of a request when the bridge clears. It finishes it and drops its
+  acknowledge at most 6 Tc after ``presetn`` falls. The bridge's
+  acknowledge synchronizer first samples at least 2 Tp after ``presetn``
+  rises, so L + 2 Tp > 6 Tc and setup. With the slowest core_clk,
+  Tc = 33.3 ns, that gives L > 160 ns, and at 120 MHz L > 11 ns. L = 6 Tc
+  meets it at every core_clk, with 2 Tp to cover setup.
 - Both together need nothing more, since each of these depends on its own
   reset alone.
 - The DRAM controller's port may need a longer ARESETn, and ``rst_n`` is
   its ARESETn.
 
-We set 100 ns for each, five pclk periods and twelve core_clk periods,
-which leaves 87 ns of margin on ``rst_n`` and 88 ns on ``presetn`` and room
-for the reset nets' insertion delay. The reset runs apply each reset at
-exactly this length. Lengths below 100 ns are derived only, and
-metastability is not simulated.
+We set 100 ns for ``rst_n``, five pclk periods and twelve core_clk periods
+at 120 MHz, which leaves 87 ns of margin. ``presetn`` stays low for at
+least 100 ns and at least six core_clk periods: 100 ns at 120 MHz, with
+88 ns of margin, and 200 ns with the slowest core_clk, with 40 ns. Both
+leave room for the reset nets' insertion delay. The reset runs apply each
+reset at exactly 100 ns with core_clk at 120 MHz, which meets both rules.
+Shorter lengths and slower core_clk are derived only, and metastability is
+not simulated.
 
 Floorplan
 ---------
@@ -2298,8 +2315,9 @@ Capture and line FIFO
   ``ENABLE`` is set, so software can check a camera link before it enables
   the channel.
 - Start. After ``ENABLE`` rises the unit arms on any accepted code with
-  V = 1 or F = 1 and starts at the next SAV with F = 0 and V = 0. With
-  vertical blanking present this is the rule of Himeji-VCAP interface.
+  V = 1 or F = 1 and starts at the next SAV with F = 0 and V = 0, as
+  Himeji-VCAP interface states. Arming on F = 1 serves streams without
+  vertical blanking.
 - Field end. A field also ends at an SAV with V = 0 whose F differs from
   the open field, and that SAV starts the new field as its line 0. This
   covers streams with no vertical blanking, where no code with V = 1 comes.
@@ -2354,9 +2372,10 @@ Register file and bridge
   lane idle, a write to t >= T completes and is ignored. A coefficient reads
   back zero-extended.
 - ``BUSY`` and every refusal use the busy flags registered once in the
-  register file, one cycle late. ``BUSY[n]`` can only fall while
-  ``ENABLE[n]`` is clear, so a write made after reading ``BUSY[n]`` = 0 is
-  never refused for busy.
+  register file, one cycle late. ``BUSY[n]`` also reads 0 between the
+  lines of an enabled channel, once the line's data has left. With
+  ``ENABLE[n]`` clear it stays 0 once it has fallen, so a write made after
+  reading ``BUSY[n]`` = 0 is never refused for busy.
 - A W1C byte whose strobe is clear clears nothing (``ERR_STATUS.STRAY`` is
   in byte 2).
 - ``CH_DROPPED`` is cleared only by ``rst_n``.
