@@ -383,6 +383,20 @@ bench-bad: $(BENCH_BUILD)/vcap_tb
 	@grep -q "channel 0: skew change at line 1000 byte 16 never reached" build/skew_bad_all.log
 	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
 
+# BENCH ON A RUNT LINE
+# A line with no payload, then the horizontal blanking of 525-line timing before a full line, which
+# must still be taken whole and written in its place. The run is an own check of make signoff, not
+# of ci, and fails on this RTL (signoff/pending).
+.PHONY: bench-runt
+bench-runt: $(BENCH_BUILD)/vcap_tb
+	@mkdir -p build
+	@code=0; taskset -c $(CPUS) $(BENCH_BUILD)/vcap_tb +test=runt_next > build/runt_next.log 2>&1 || code=$$?; \
+	if [ $$code -eq 0 ] && grep -q "^BENCH PASS" build/runt_next.log && ! grep -q "%Error" build/runt_next.log; then \
+	  echo "bench-runt: runt_next passes, the line after each runt line is written in its place"; \
+	else \
+	  echo "bench-runt: runt_next fails (build/runt_next.log)"; exit 1; \
+	fi
+
 # BENCH WITH ASSERTIONS
 # Every bench run, from random flop and memory contents under each fixed seed, with the RTL's
 # assertions live from time zero. A raised error limit lets a run list every assertion that fires
@@ -570,7 +584,7 @@ check-correlation: $(BUILD)/final.odb $(BUILD)/final.spef
 HANDOFF_CHECKS := check-lef check-handoff-sdc check-liberty
 
 OWN_CHECKS := check-tree check-scan check-final-floorplan check-final-tm2 power ir ir-hotspots current-density \
-  check-correlation mbist-fault xcheck check-bad-cases
+  check-correlation mbist-fault xcheck check-bad-cases bench-runt
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, every one of the

@@ -97,7 +97,11 @@ Capture then goes on field after field.
   more than 720 pixels is cut at 720 and ``CH_STATUS.LONG`` is set. Either
   way every later line keeps its place. Padding writes one FIFO word every
   two core cycles, and an SAV that comes before the padding of the previous
-  line has ended drops its line (``CH_STATUS.DROP``).
+  line has ended drops its line (``CH_STATUS.DROP``). The padding words
+  leave the FIFO at one word in eight core cycles, so under standard
+  horizontal blanking a line with fewer than about 118 pixels (105 under
+  625-line timing) also leaves too little room for the next line, which is
+  dropped in the same way.
 - With no vertical blanking lines, a field also ends at an SAV whose F
   differs from the open field's.
 - A line is only taken whole. When its line FIFO lacks room for a whole line

@@ -2040,6 +2040,11 @@ author.
      - ``mbist_en`` after reset
      - ``mbist_done`` within 32,000 cycles, ``mbist_fail`` low, functional
        traffic held off
+   * - ``test=runt_next`` (``make bench-runt``, outside the sign-off list)
+     - one channel, each field a line with no payload, then the horizontal
+       blanking of 525-line timing and a full line
+     - scoreboard, the full line at its own address, no line dropped; it
+       fails on this RTL (Capture and line FIFO, padding)
 
 The runs print these figures:
 
@@ -2333,9 +2338,17 @@ Capture and line FIFO
   register is counted against the free words.
 - Padding runs at one word every two cycles. A whole line of padding takes
   720 cycles, about 162 byte times, which is less than the horizontal
-  blanking of 525 and 625-line timing, so under standard timing a runt line
-  never costs the next one. A line whose SAV comes while the previous line
-  is still being padded is dropped.
+  blanking of 525 and 625-line timing, so the padding has ended by the next
+  SAV. A line whose SAV comes while the previous line is still being padded
+  is dropped.
+- Padding words count against admission like pixel words, and the lane
+  reads them at one word in eight cycles. A line of P pixels leaves
+  360 - P/2 words to read after its EAV, and they come down to the 150 at
+  which the next line is admitted 8 x (210 - P/2) cycles later. The
+  horizontal blanking gives about 1,210 cycles from EAV to SAV under
+  525-line timing and 1,260 under 625-line timing, so under standard timing
+  a line with fewer than about 118 pixels (105 under 625-line timing) costs
+  the next line, which is dropped for lack of room.
 - A trailing part of a pixel pair is discarded, and padding starts from the
   next whole word. A long line is cut at 360 words, and ``CH_STATUS.LONG``
   is set once, at its first extra byte. ``SHORT`` and ``LONG`` are set only

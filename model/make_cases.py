@@ -844,6 +844,35 @@ def run_skew_bad():
 BAD_RUNS = [run_skew_bad]
 
 
+# EXTRA RUNS
+# Runs outside the sign-off list, each with a make target of its own.
+def run_runt_next():
+    run = Run("runt_next", 800)
+
+    # Each field has one blanking line, then a line whose SAV is followed at once by its EAV, then a
+    # full line after the 268 bytes of blanking of 525-line timing. The next SAV must still find room
+    # for a whole line. A channel has one blanking length for all its lines and gives each line's EAV
+    # the line's own V bit, so the blanking line ends with the runt line's EAV (V = 0) and 268 bytes of
+    # blanking rather than its own EAV and a shorter gap. Both differences lie before the runt line's
+    # SAV.
+    ch = Channel(frames=2, active=2, blank_payload=60, seed=0xFF06)
+    run.channels[6] = ch
+    for frame in range(ch.frames):
+        for field in range(2):
+            run.event(LINE_LENGTH, 6, ch.line_of(frame, field, 0), a0=0)
+
+    run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
+    run.write(vm.IRQ_ENABLE, 0x3FF)
+    run.channel_setup(6, frame_base(6, 0), stride=0x600, step=0x1000, width=720)
+    run.event(GO)
+    next_frame_bases(run, [6], 1, 6, ch.line_of(0, 1, 1), active_offset(ch, 200))
+    run.end_position = (6, ch.plan_lines() - 1, 100)
+    return run
+
+
+EXTRA_RUNS = [run_runt_next]
+
+
 # HAND-CHECKED SCALING
 def check_hand_table():
     """Compare the model with the hand-worked values in scaling_hand.txt."""
@@ -885,7 +914,7 @@ def main():
         print("make_cases: the model disagrees with the hand-checked scaling table")
         return 1
     print("hand-checked scaling table: %d rows agree for TAPS 2 to 6" % rows)
-    for build in RUNS + BAD_RUNS:
+    for build in RUNS + BAD_RUNS + EXTRA_RUNS:
         run = build()
         if arguments.runs and run.name not in arguments.runs:
             continue
