@@ -383,19 +383,25 @@ bench-bad: $(BENCH_BUILD)/vcap_tb
 	@grep -q "channel 0: skew change at line 1000 byte 16 never reached" build/skew_bad_all.log
 	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
 
-# BENCH ON A RUNT LINE
-# A line with no payload, then the horizontal blanking of 525-line timing before a full line, which
-# must still be taken whole and written in its place. The run is an own check of make signoff, not
-# of ci, and fails on this RTL (signoff/pending).
+# BENCH ON RUNT LINES
+# A line with no payload, and two and three runt lines in a row, each followed by the horizontal blanking of
+# 525-line timing. The full lines after them must still be taken whole and written in their place.
+# These runs lie outside the sign-off list and are an own check of make signoff, not of ci.
+RUNT_TESTS := runt_next runt_two runt_three
+
 .PHONY: bench-runt
 bench-runt: $(BENCH_BUILD)/vcap_tb
 	@mkdir -p build
-	@code=0; taskset -c $(CPUS) $(BENCH_BUILD)/vcap_tb +test=runt_next > build/runt_next.log 2>&1 || code=$$?; \
-	if [ $$code -eq 0 ] && grep -q "^BENCH PASS" build/runt_next.log && ! grep -q "%Error" build/runt_next.log; then \
-	  echo "bench-runt: runt_next passes, the line after each runt line is written in its place"; \
-	else \
-	  echo "bench-runt: runt_next fails (build/runt_next.log)"; exit 1; \
-	fi
+	@status=0; \
+	for test in $(RUNT_TESTS); do \
+	  code=0; taskset -c $(CPUS) $(BENCH_BUILD)/vcap_tb +test=$$test > build/$$test.log 2>&1 || code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" build/$$test.log && ! grep -q "%Error" build/$$test.log; then \
+	    echo "bench-runt: $$test passes, every line after a runt line is written in its place"; \
+	  else \
+	    echo "bench-runt: $$test fails (build/$$test.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # BENCH WITH ASSERTIONS
 # Every bench run, from random flop and memory contents under each fixed seed, with the RTL's

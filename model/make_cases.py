@@ -601,7 +601,7 @@ def stream_index(run, channel, line, offset):
 
 
 # Steps of channels 6 and 7 in the errors run. Each 0x40 of step moves the FIFO fill by one word.
-FULL_LINE_STEPS = (0x3500, 0x3540)
+FULL_LINE_STEPS = (0x3540, 0x3580)
 FULL_LINE_WIDTH = 216
 
 
@@ -622,14 +622,13 @@ def run_errors():
     sav = stream_index(run, 5, run.channels[5].line_of(0, 1, 1), active_offset(run.channels[5], 0) - 1)
     run.channels[5].lead = hold_start - 20 - sav
 
-    # Channels 6 and 7 start a runt line 300 bytes before the AW hold, too little for a burst, and
+    # Channels 6 and 7 start a full line 300 bytes before the AW hold, too little for a burst, and
     # the field's last line then lies wholly inside the hold. The lane reads until both burst slots
     # are full, which at these steps leaves 151 words (channel 6) and 150 words (channel 7) at that
     # line's SAV, whatever the timing. Admission needs 362 words free, the line and its marker.
     for n, step in ((6, FULL_LINE_STEPS[0]), (7, FULL_LINE_STEPS[1])):
         run.channels[n] = Channel(frames=1, active=2, seed=0x6600 + n, phase_ps=1700 * n)
         run.channels[n].lead = 0
-        run.event(LINE_LENGTH, n, run.channels[n].line_of(0, 1, 0), a0=400)
         sav = stream_index(run, n, run.channels[n].line_of(0, 1, 0), active_offset(run.channels[n], 0) - 1)
         run.channels[n].lead = hold_start - 300 - sav
 
@@ -870,7 +869,50 @@ def run_runt_next():
     return run
 
 
-EXTRA_RUNS = [run_runt_next]
+def run_runt_two():
+    run = Run("runt_two", 1600)
+
+    # Two runt lines in a row open each field, one of 100 pixels and one of 6, each followed by the 268
+    # bytes of blanking of 525-line timing, and then three full lines. The lane is still reading the
+    # first runt line's padding when the second one ends, and every full line must still be taken.
+    ch = Channel(frames=2, active=5, blank_payload=60, seed=0xFF07)
+    run.channels[7] = ch
+    for frame in range(ch.frames):
+        for field in range(2):
+            run.event(LINE_LENGTH, 7, ch.line_of(frame, field, 0), a0=200)
+            run.event(LINE_LENGTH, 7, ch.line_of(frame, field, 1), a0=12)
+
+    run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
+    run.write(vm.IRQ_ENABLE, 0x3FF)
+    run.channel_setup(7, frame_base(7, 0), stride=0x800, step=0x1000, width=720)
+    run.event(GO)
+    next_frame_bases(run, [7], 1, 7, ch.line_of(0, 1, 2), active_offset(ch, 200))
+    run.end_position = (7, ch.plan_lines() - 1, 100)
+    return run
+
+
+def run_runt_three():
+    run = Run("runt_three", 1800)
+
+    # Three runt lines in a row, of 100, 6 and 0 pixels, then three full lines, under the blanking of
+    # 525-line timing. Each full line must still be taken.
+    ch = Channel(frames=2, active=6, blank_payload=60, seed=0xFF08)
+    run.channels[8] = ch
+    for frame in range(ch.frames):
+        for field in range(2):
+            for k, length in enumerate((200, 12, 0)):
+                run.event(LINE_LENGTH, 8, ch.line_of(frame, field, k), a0=length)
+
+    run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
+    run.write(vm.IRQ_ENABLE, 0x3FF)
+    run.channel_setup(8, frame_base(8, 0), stride=0x800, step=0x1000, width=720)
+    run.event(GO)
+    next_frame_bases(run, [8], 1, 8, ch.line_of(0, 1, 3), active_offset(ch, 200))
+    run.end_position = (8, ch.plan_lines() - 1, 100)
+    return run
+
+
+EXTRA_RUNS = [run_runt_next, run_runt_two, run_runt_three]
 
 
 # HAND-CHECKED SCALING
