@@ -9,6 +9,7 @@ module vcap_capture (
   input  logic        enable,
   input  logic [9:0]  fifo_free,
   output logic        fifo_wr_en,
+  output logic        fifo_wr_pad,
   output logic [31:0] fifo_wr_data,
   output logic        busy,
   output logic        st_drop,
@@ -326,8 +327,10 @@ module vcap_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_wr_en <= 1'b0;
+      fifo_wr_pad <= 1'b0;
     end else begin
       fifo_wr_en <= line_word || marker_write || header_write;
+      fifo_wr_pad <= pad_write;
     end
   end
 

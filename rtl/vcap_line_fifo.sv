@@ -5,6 +5,7 @@ module vcap_line_fifo (
   input  logic        clock_on,
   input  logic        test_mode,
   input  logic        wr_en,
+  input  logic        wr_pad,
   input  logic [31:0] wr_data,
   output logic [9:0]  free,
   input  logic        rd_en,
@@ -17,7 +18,9 @@ module vcap_line_fifo (
   input  logic [31:0] bist_din
 );
 
-  localparam logic [9:0] DEPTH = 10'd512;
+  localparam logic [9:0]  DEPTH = 10'd512;
+  localparam int          RUNS = 3;
+  localparam logic [31:0] BLACK = 32'h1080_1080;
 
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
@@ -25,19 +28,77 @@ module vcap_line_fifo (
   logic [31:0] held_data;
   logic        macro_write;
   logic [9:0]  free_next;
+  logic [31:0] macro_data;
+
+  // PADDING RUNS
+  // Padding words are counted, not stored, so that they take no room that admission counts. A run
+  // keeps the address at which it stands among the stored words and the number of its words not yet
+  // read, and the lane reads those words as black at that address. Entry 0 is the oldest run. With
+  // every entry taken, a further line's padding is stored as ordinary words.
+  logic [RUNS-1:0]      run_valid;
+  logic [RUNS-1:0][8:0] run_address;
+  logic [RUNS-1:0][8:0] run_count;
+  logic                 run_open;          // the last run still takes words
+  logic [RUNS-1:0]      run_last;
+  logic [RUNS-1:0]      run_new;
+  logic [RUNS-1:0]      valid_next;
+  logic [RUNS-1:0][8:0] address_next;
+  logic [RUNS-1:0][8:0] count_next;
+  logic                 pad_start;
+  logic                 pad_add;
+  logic                 pad_take;
+  logic                 store;
+  logic                 pad_hit;
+  logic                 pad_read;
+  logic                 sram_read;
+  logic                 open_next;
+  logic                 run_done;
+  logic                 runs_left;
+
+  assign pad_start = wr_en && wr_pad && !run_open && !run_valid[RUNS-1];
+  assign pad_add = wr_en && wr_pad && run_open;
+  assign pad_take = pad_start || pad_add;
+  assign store = wr_en && !pad_take;
+  assign pad_hit = run_valid[0] && run_count[0] != 9'd0 && read_pointer == run_address[0];
+  assign pad_read = rd_en && pad_hit;
+  assign sram_read = rd_en && !pad_hit;
+  assign open_next = pad_take || (run_open && !store);
+
+  for (genvar entry = 0; entry < RUNS; entry++) begin : g_run
+    if (entry == RUNS - 1) begin : g_tail
+      assign run_last[entry] = run_valid[entry];
+    end else begin : g_inner
+      assign run_last[entry] = run_valid[entry] && !run_valid[entry + 1];
+    end
+
+    if (entry == 0) begin : g_head
+      assign run_new[entry] = pad_start && !run_valid[entry];
+      assign count_next[entry] = run_new[entry] ? 9'd1 : run_count[entry] + {8'd0, pad_add && run_last[entry]} - {8'd0, pad_read};
+    end else begin : g_later
+      assign run_new[entry] = pad_start && !run_valid[entry] && run_valid[entry - 1];
+      assign count_next[entry] = run_new[entry] ? 9'd1 : run_count[entry] + {8'd0, pad_add && run_last[entry]};
+    end
+
+    assign valid_next[entry] = run_valid[entry] || run_new[entry];
+    assign address_next[entry] = run_new[entry] ? write_pointer + {8'd0, held_valid} : run_address[entry];
+  end
+
+  // The oldest run leaves once it is closed and read out, and the others move down one entry.
+  assign run_done = valid_next[0] && count_next[0] == 9'd0 && !(open_next && !valid_next[1]);
+  assign runs_left = count_next != '0;
 
   // PORT ARBITRATION
   // A waiting word always sits at write_pointer, so it needs no address of its own.
-  assign macro_write = !rd_en && (held_valid || wr_en);
+  assign macro_write = !sram_read && (held_valid || store);
 
   vcap_sram_512x32 u_sram (
     .clk      (clk),
-    .men      (rd_en || macro_write),
+    .men      (sram_read || macro_write),
     .wen      (macro_write),
-    .ren      (rd_en),
-    .addr     (rd_en ? read_pointer : write_pointer),
+    .ren      (sram_read),
+    .addr     (sram_read ? read_pointer : write_pointer),
     .din      (held_valid ? held_data : wr_data),
-    .dout_q   (rd_data),
+    .dout_q   (macro_data),
     .bist_sel (bist_sel),
     .bist_wen (bist_wen),
     .bist_ren (bist_ren),
@@ -46,7 +107,7 @@ module vcap_line_fifo (
   );
 
   // POINTER GATE
-  // held_valid shares the gate with the pointers, as one flop is too small for a gate of its own.
+  // held_valid and the padding runs change only with a read or a write, so they share the pointers' gate.
   logic pointer_clk;
 
   vcap_clkgate u_pointer_gate (
@@ -65,15 +126,16 @@ module vcap_line_fifo (
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-    end else if (rd_en) begin
-      held_valid <= held_valid || wr_en;
+    end else if (sram_read) begin
+      held_valid <= held_valid || store;
     end else begin
-      held_valid <= held_valid && wr_en;
+      held_valid <= held_valid && store;
     end
   end
 
   // POINTERS AND LEVEL
-  assign free_next = free - {9'd0, wr_en} + {9'd0, rd_en};
+  // free counts stored words only, and not_empty also covers padding words still to be read.
+  assign free_next = free - {9'd0, store} + {9'd0, sram_read};
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,13 +147,52 @@ module vcap_line_fifo (
       if (macro_write) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (rd_en) begin
+      if (sram_read) begin
         read_pointer <= read_pointer + 9'd1;
       end
       free <= free_next;
-      not_empty <= free_next != DEPTH;
+      not_empty <= free_next != DEPTH || runs_left;
     end
   end
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= '0;
+      run_address <= '0;
+      run_count <= '0;
+      run_open <= 1'b0;
+    end else begin
+      if (run_done) begin
+        run_valid <= {1'b0, valid_next[RUNS-1:1]};
+        run_address <= {9'd0, address_next[RUNS-1:1]};
+        run_count <= {9'd0, count_next[RUNS-1:1]};
+      end else begin
+        run_valid <= valid_next;
+        run_address <= address_next;
+        run_count <= count_next;
+      end
+      run_open <= open_next;
+    end
+  end
+
+  // READ DATA
+  // A padding word leaves in the cycle in which a stored word would, in place of the macro's data.
+  logic pad_pending;
+  logic macro_read;
+  logic pad_word;
+
+  always_ff @(posedge clk) begin
+    pad_pending <= pad_read;
+    macro_read <= bist_sel ? bist_ren : sram_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_pending || macro_read) begin
+      pad_word <= pad_pending;
+    end
+  end
+
+  assign rd_data = pad_word ? BLACK : macro_data;
 
   // CHECKS
   // A word held through a second read would be overwritten, and the lane's fixed read latency relies on
@@ -113,8 +214,8 @@ module vcap_line_fifo (
 
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      hold_one_cycle: assert (!(held_valid && rd_en));
-      no_overflow: assert (!(wr_en && !rd_en && free == 10'd0));
+      hold_one_cycle: assert (!(held_valid && sram_read));
+      no_overflow: assert (!(store && !sram_read && free == 10'd0));
       no_underflow: assert (!(rd_en && !not_empty));
     end
   end
