@@ -83,8 +83,9 @@ module vcap_line_fifo (
     assign address_next[entry] = run_new[entry] ? write_pointer + {8'd0, held_valid} : run_address[entry];
   end
 
-  // The oldest run leaves once it is closed and read out, and the others move down one entry.
-  assign run_done = valid_next[0] && count_next[0] == 9'd0 && !(open_next && !valid_next[1]);
+  // The oldest run leaves once it is closed and read out, and the others move down one entry. Only the
+  // read of its last word or the write that closes it can end it, which keeps the runs on the pointer gate.
+  assign run_done = (pad_read || store) && valid_next[0] && count_next[0] == 9'd0 && !(open_next && !valid_next[1]);
   assign runs_left = count_next != '0;
 
   // PORT ARBITRATION

@@ -92,11 +92,17 @@ mutants:
 	done
 
 # FROZEN COPY
-$(WORK)/frozen/done: FORCE
+# A functional change made after the freeze is applied to the frozen copy too, as frozen_UNIT.patch,
+# so that the proof still compares the gates alone.
+FROZEN_PATCH := $(wildcard $(HERE)/frozen_$(UNIT).patch)
+
+$(WORK)/frozen/done: $(FROZEN_PATCH) FORCE
 	@mkdir -p $(@D)
 	@for file in $(FILES); do \
-	  git -C $(ROOT) show $(FROZEN):rtl/$$file | sed $(RENAME) > $(@D)/$$file; \
+	  git -C $(ROOT) show $(FROZEN):rtl/$$file > $(@D)/$$file; \
 	done
+	$(if $(FROZEN_PATCH),patch -s -d $(@D) -p2 < $(FROZEN_PATCH))
+	@for file in $(FILES); do sed -i $(RENAME) $(@D)/$$file; done
 	@touch $@
 
 # CURRENT COPY, AND ITS BAD VARIANT
