@@ -384,10 +384,11 @@ bench-bad: $(BENCH_BUILD)/vcap_tb
 	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
 
 # BENCH ON RUNT LINES
-# A line with no payload, and two and three runt lines in a row, each followed by the horizontal blanking of
-# 525-line timing. The full lines after them must still be taken whole and written in their place.
+# Runt lines, alone and two, three and five in a row, on one channel and on all ten at
+# once, each followed by the horizontal blanking of 525-line timing. Every full line after them must
+# be taken whole and written in its place, except the one after five, which the case expects dropped.
 # These runs lie outside the sign-off list and are an own check of make signoff, not of ci.
-RUNT_TESTS := runt_next runt_two runt_three
+RUNT_TESTS := runt_next runt_two runt_three runt_five runt_all
 
 .PHONY: bench-runt
 bench-runt: $(BENCH_BUILD)/vcap_tb
@@ -396,9 +397,37 @@ bench-runt: $(BENCH_BUILD)/vcap_tb
 	for test in $(RUNT_TESTS); do \
 	  code=0; taskset -c $(CPUS) $(BENCH_BUILD)/vcap_tb +test=$$test > build/$$test.log 2>&1 || code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" build/$$test.log && ! grep -q "%Error" build/$$test.log; then \
-	    echo "bench-runt: $$test passes, every line after a runt line is written in its place"; \
+	    echo "bench-runt: $$test passes"; \
 	  else \
 	    echo "bench-runt: $$test fails (build/$$test.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# RUNT RUNS ON THE SURVIVING MUTANTS
+# Sign-off's mutant draw of the padding runs has survivors that the locked runs cannot reach, since
+# no locked run pads on their channel, or pads two lines at once. Each one is planted in a copy of
+# the tree, in the one FIFO that the draw names (tests/cases/runt_mutants), and the runt runs must
+# fail on it. Where the draw does not say which entry of the runs it hit, each entry is planted.
+RUNT_MUTANTS := $(sort $(wildcard tests/cases/runt_mutants/mutant_*.patch))
+
+.PHONY: bench-runt-mutants
+bench-runt-mutants:
+	@status=0; \
+	for patch in $(RUNT_MUTANTS); do \
+	  name=$$(basename $$patch .patch); instance=$$(echo $$name | grep -o 'u_fifo_[0-9]*'); \
+	  work=build/runt_mutants/$$name; rm -rf $$work; mkdir -p $$work; \
+	  git ls-files | tar -cf - -T - | tar -xf - -C $$work; \
+	  sed 's/^module vcap_line_fifo (/module vcap_line_fifo_mutant (/' rtl/vcap_line_fifo.sv > $$work/rtl/vcap_line_fifo_mutant.sv; \
+	  patch -s $$work/rtl/vcap_line_fifo_mutant.sv < $$patch || { echo "bench-runt-mutants: $$name does not apply"; status=1; continue; }; \
+	  sed -i "s/^  vcap_line_fifo $$instance (/  vcap_line_fifo_mutant $$instance (/" $$work/rtl/vcap.sv; \
+	  grep -q "vcap_line_fifo_mutant $$instance (" $$work/rtl/vcap.sv || { echo "bench-runt-mutants: no $$instance in rtl/vcap.sv"; status=1; continue; }; \
+	  sed -i 's|"rtl/vcap_line_fifo.sv",|"rtl/vcap_line_fifo.sv", "rtl/vcap_line_fifo_mutant.sv",|' $$work/design.json; \
+	  $(MAKE) --no-print-directory -C $$work bench-runt CPUS=$(CPUS) THREADS=$(THREADS) > $$work/bench-runt.log 2>&1 || true; \
+	  if grep -q "^bench-runt: runt_[a-z]* fails" $$work/bench-runt.log; then \
+	    echo "bench-runt-mutants: $$name caught by $$(sed -n 's/^bench-runt: \(runt_[a-z]*\) fails.*/\1/p' $$work/bench-runt.log | paste -sd ' ')"; \
+	  else \
+	    echo "bench-runt-mutants: $$name not caught ($$work/bench-runt.log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -590,7 +619,7 @@ check-correlation: $(BUILD)/final.odb $(BUILD)/final.spef
 HANDOFF_CHECKS := check-lef check-handoff-sdc check-liberty
 
 OWN_CHECKS := check-tree check-scan check-final-floorplan check-final-tm2 power ir ir-hotspots current-density \
-  check-correlation mbist-fault xcheck check-bad-cases bench-runt
+  check-correlation mbist-fault xcheck check-bad-cases bench-runt bench-runt-mutants
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, every one of the
