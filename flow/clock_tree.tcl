@@ -582,10 +582,16 @@ foreach pin $all_pins {
   dict set register_pins $pin 1
 }
 set no_lead {slow 0.0 fast 0.0}
+# A tap whose region holds only gated branches drives no register itself. It keeps its master,
+# since the local feeders of those branches steer them.
 set entries {}
 foreach tap $taps {
   set inst [lindex $tap 2]
   set pins [lmap pin [branch_pins [output_net $inst]] {expr {[dict exists $register_pins $pin] ? $pin : [continue]}}]
+  if {[llength $pins] == 0} {
+    puts "[$inst getName] drives no register and keeps [[$inst getMaster] getName]"
+    continue
+  }
   lappend entries [list $inst [list [list [sample $pins] $no_lead]]]
 }
 puts "taps sized to [size_by_arrival $entries {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0]"
