@@ -493,3 +493,93 @@ was found that changes while its gate is closed. Two faults were found.
      - ``make check-tree-placed`` on the first gated placement and
        global route, and ``make check-tree`` on its final layout, both
        corners
+
+Padding runs
+------------
+
+Commit 12c6e8e stops storing padding words in the line FIFO (specification,
+Line FIFO). The changed plan was read by a reviewer who had no part in it,
+from the requirements, the specification and the interface alone, with
+cycle counts for runt lines in a row under 525 and 625-line timing, on one
+channel and on several channels of a lane, field ends and ``ENABLE``
+cleared during padding, an SAV during padding, long lines, AXI stalls,
+admission at exactly 362 free words, resets in mid-run, BIST and the
+holding-register rule. No fault was found in the holding register, the
+admission count, the run addressing, the disable and field-end cases, the
+resets or BIST. Seven findings were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - PR-1
+     - serious
+     - The plan promised that two runt lines in a row cost no line at one
+       word of a channel in ten cycles. With channels 0 to 4 each taking two
+       lines with no payload, channels 5 to 9 streaming and DRAM at one beat
+       in three cycles, lane 0 gets about 0.215 beat a cycle, one word of a
+       channel in about 11.6 cycles, and the second full line after the
+       runt lines is dropped on all five channels.
+     - None in the design, since every runt line still writes a whole line
+       to DRAM. The specification and the interface state the rates at
+       which runt lines in a row cost no line, and this case.
+     - bench probe of this case (one line a field dropped on each of
+       channels 0 to 4, as derived); ``runt_all`` for ten channels with
+       AXI never stalled
+   * - PR-2
+     - minor
+     - One word in eight cycles holds only while at most three other
+       channels of the lane have words. With four channels streaming beside
+       it, a channel gets about one word in nine cycles, and three runt
+       lines in a row cost the second full line after them.
+     - The specification gives the rate with busy channels and this case.
+     - bench probe of this case (one line a field dropped)
+   * - PR-3
+     - minor
+     - The throughput figures left out the flush slot of each line: a line
+       takes 362 slots at TAPS = 2 and 1:1, 2,896 cycles, and a runt line
+       adds 1,669 cycles of lag, not 1,660.
+     - Figures corrected. The conclusions for a channel alone on its lane
+       stand.
+     - reading of the specification change
+   * - PR-4
+     - minor
+     - ``runt_three`` (lines of 100, 6 and 0 pixels) held at most two runs at
+       once, and no test reached a full set of runs or the padding stored
+       when all three are taken.
+     - ``runt_three`` now has three lines with no payload, which fill all
+       three runs, and ``runt_five`` has five, which expects the first full
+       line after them dropped and the others taken. Both stay outside the
+       sign-off list, whose twelve runs are locked.
+     - ``make bench-runt``; both runs fail with two runs a FIFO
+   * - PR-5
+     - minor
+     - The interface bounded a frame's first header at 511 words after the
+       pins saw it. With runt lines ahead of it, up to 150 stored words and
+       three lines of padding can wait before it.
+     - The interface gives 1,230 words.
+     - none; the bound follows from the admission rule and the three runs
+   * - PR-6
+     - minor
+     - The plan said black replaces the macro's data "in the same cycle"
+       without saying where. Taken from the live run state at the DOUT
+       register, the select would blank the last pixel word of a line whose
+       padding starts two cycles after that word's read.
+     - The specification puts the select after the DOUT register, driven
+       by a flag taken at the read and delayed with the read's latency, as
+       the RTL has it.
+     - ``test=errors`` (a line cut by ``ENABLE`` cleared mid-line) and the
+       runt runs pass through the select; no run aims at the edge case
+   * - PR-7
+     - minor
+     - Stale figures: 30 gated flops a FIFO (now 88), 121 signals in the
+       FIFO row cut (now 122, with the padding flag), padding kept inside
+       the reservation, and no statement that a field's marker waits for
+       the last line's padding.
+     - Corrected in the specification.
+     - reading of the specification change

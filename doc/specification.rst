@@ -266,8 +266,8 @@ Capture
   wrong bit in XY is corrected and counted, two are rejected.
 - An admitted line is written as a header word (field, line, start of
   frame) and exactly 360 pixel words. A short line is padded with black and
-  a long one cut, inside its reservation, so the lane never loses word
-  alignment. Dropped lines are reported in ``CH_STATUS.DROP`` and
+  a long one cut, so the lane never loses word alignment. Padding words
+  are counted in the line FIFO and not stored (Line FIFO). Dropped lines are reported in ``CH_STATUS.DROP`` and
   ``CH_DROPPED``.
 - When V rises at the end of a field the capture writes one marker word
   (end of field, end of frame). A marker that finds no room stays pending
@@ -293,6 +293,23 @@ cycles, padding included, and the lane never reads one FIFO in consecutive
 cycles. The free count and the
 not-empty flag are registered, and the free count counts a held word as
 used.
+
+Padding words are counted, not stored. The capture flags each padding
+word, and the FIFO keeps the padding of a line as a run: the address at
+which the run stands among the stored words, and the number of its words
+not yet read. When the read pointer reaches that address, a read leaves
+the macro and the read pointer alone and counts the run down, and a flag
+taken at the read and delayed with the read's latency selects black
+(``0x10801080``) in place of the DOUT register in cycle t + 2, when the
+lane takes the word. The select sits after the register, which stays the
+BIST read-back.
+The FIFO holds three runs, oldest first. A run closes at the next stored
+word, which is the next line's header or a marker, and leaves the FIFO at
+the read of its last word or at that write. With three runs held, the
+padding of a further line is stored as ordinary words. The free count
+counts stored words only, so padding takes none of the room that
+admission asks for, and the not-empty flag also covers padding still to
+be read.
 
 Clock-to-DOUT of the 512x32 is 6.45 ns at the slow corner, so DOUT goes
 straight into a register beside the macro's pins. A read issued in cycle t
@@ -796,7 +813,7 @@ packers' data, write-data and line gates). Release 1.2 adds 72.
      - flops behind them
    * - capture units and line FIFOs
      - 40
-     - 1,790
+     - 2,370
    * - register file
      - 9
      - 997
@@ -811,11 +828,16 @@ packers' data, write-data and line gates). Release 1.2 adds 72.
      - 296
    * - all
      - 72
-     - 3,850
+     - 4,430
 
-Each changed unit is proven cycle-identical at its outputs to its frozen
-version of 1338017, with each gate modelled by its enable
-(``tests/cases/clock_gating``).
+The counts include the line FIFOs' padding runs, 58 flops a FIFO behind
+the pointer gate, which came after the gates (RTL freeze). Each changed
+unit is proven cycle-identical at its outputs to its frozen version of
+1338017, with each gate modelled by its enable
+(``tests/cases/clock_gating``). The padding runs are applied to the frozen
+capture unit and line FIFO as well (``frozen_capture.patch``,
+``frozen_line_fifo.patch``), so that their proofs still compare the gates
+alone.
 
 Capture and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^
@@ -866,12 +888,13 @@ once a symbol, and the line and field state a few times a line.
      - a write, a read, or a word waiting in the holding register
      - ``wr_en``, ``rd_en``, ``held_valid``
      - ``held_valid``, ``write_pointer``, ``read_pointer``, ``free``,
-       ``not_empty``
-     - 30
+       ``not_empty``, ``run_valid``, ``run_address``, ``run_count``,
+       ``run_open``
+     - 88
 
 Every gate is opened by ``test_mode`` through its test enable in scan shift
 and capture, and by ``CTRL.CLOCK_ON`` in the virus workload. This puts 149
-flops of each capture unit and 30 of each FIFO behind gates, 1,790 in all.
+flops of each capture unit and 88 of each FIFO behind gates, 2,370 in all.
 
 We take every enable from flops, or from ``enable`` one gate after its
 flops, and make it wider than the exact load conditions. The code decode, the
@@ -1383,12 +1406,12 @@ going to pin access and local wiring, which leaves 1.79 tracks per um.
      - use
    * - FIFO row, 117 um
      - between the two FIFOs
-     - 121
+     - 122
      - 209
      - 58 %
 
 - The FIFO row cut carries the east FIFO's write side from its capture unit
-  (enable, 32 data, 10 free), the west FIFO's read side to its lane
+  (enable, padding flag, 32 data, 10 free), the west FIFO's read side to its lane
   (enable, 32 data, not empty) and the BIST drive of the west FIFO (select,
   write, read, 9 address, 32 data).
 
@@ -2043,8 +2066,25 @@ author.
    * - ``test=runt_next`` (``make bench-runt``, outside the sign-off list)
      - one channel, each field a line with no payload, then the horizontal
        blanking of 525-line timing and a full line
-     - scoreboard, the full line at its own address, no line dropped; it
-       fails on this RTL (Capture and line FIFO, padding)
+     - scoreboard, the full line at its own address, no line dropped
+   * - ``test=runt_two`` (``make bench-runt``, outside the sign-off list)
+     - one channel, each field two runt lines in a row (100 and 6 pixels),
+       each followed by the horizontal blanking of 525-line timing, then
+       three full lines
+     - scoreboard, every line at its own address, no line dropped
+   * - ``test=runt_three`` (``make bench-runt``, outside the sign-off list)
+     - one channel, each field three lines with no payload in a row, then
+       three full lines, which fills all three padding runs of the FIFO
+     - scoreboard, every line at its own address, no line dropped
+   * - ``test=runt_five`` (``make bench-runt``, outside the sign-off list)
+     - one channel, each field five lines with no payload in a row, then
+       three full lines
+     - scoreboard, the first full line dropped and the others at their own
+       addresses
+   * - ``test=runt_all`` (``make bench-runt``, outside the sign-off list)
+     - all ten channels at once, each field two lines with no payload in a
+       row, then three full lines, AXI never stalled
+     - scoreboard, every line at its own address, no line dropped
 
 The runs print these figures:
 
@@ -2072,7 +2112,27 @@ the first reset, in which the hold must work, are simulated.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 28cfc82, the clock gating of release 1.2
+The RTL is frozen at commit 12c6e8e, the padding runs of the line FIFO
+(Line FIFO). Its reason is a failing test: under the horizontal blanking of
+525-line timing a runt line's padding, stored and counted against
+admission, left too little room for the next line, which was dropped
+(bench runs ``runt_next`` and ``runt_two``, 720 beats missing in each).
+The capture now flags its padding words (``fifo_wr_pad``), and the FIFO
+counts them instead of storing them. Both runs and ``runt_three`` pass, and
+the twelve runs are unchanged except the errors run, whose case now gives
+channels 6 and 7 a full line before the AXI hold, so that the FIFO is still
+151 and 150 stored words full at the last line's SAV. The clock-gating
+proofs take the same change on the frozen units.
+
+With this RTL the twelve runs cover 98.5 % of lines (1,203 of 1,221) and
+98.4 % of branches (565 of 574). The second and third run entries are
+reached only by the runt runs, which lie outside the coverage count. On
+the draw of 12c6e8e the bench catches 27 of 30 mutants and 18 of 20 in
+control logic. Two of the survivors, 8 and 108, lie in the padding runs of
+FIFOs on which no locked run pads with two runs at once, and ``runt_all``
+catches them (``make bench-runt-mutants``).
+
+The freeze before it was commit 28cfc82, the clock gating of release 1.2
 (Clock gating). Its reason is the clock power record of release 1.1: in
 the sustained run, 2,653 flops in 162 register groups were clocked in every
 cycle while their outputs toggled less than once in 100 cycles, and their
@@ -2341,14 +2401,42 @@ Capture and line FIFO
   blanking of 525 and 625-line timing, so the padding has ended by the next
   SAV. A line whose SAV comes while the previous line is still being padded
   is dropped.
-- Padding words count against admission like pixel words, and the lane
-  reads them at one word in eight cycles. A line of P pixels leaves
-  360 - P/2 words to read after its EAV, and they come down to the 150 at
-  which the next line is admitted 8 x (210 - P/2) cycles later. The
-  horizontal blanking gives about 1,210 cycles from EAV to SAV under
-  525-line timing and 1,260 under 625-line timing, so under standard timing
-  a line with fewer than about 118 pixels (105 under 625-line timing) costs
-  the next line, which is dropped for lack of room.
+- Padding takes no room from admission, but the lane still reads every
+  padding word, at one word of a channel in eight cycles, or in ten while
+  all five channels of the lane have words. At TAPS = 2 and 1:1 a line
+  takes the lane 362 slots (a header, 360 words and one flush slot), 2,896
+  cycles at eight cycles a slot, while a line with no payload lasts 1,227
+  cycles from SAV to SAV under 525-line timing. Each such line therefore
+  leaves the lane up to 1,669 cycles further behind. The full line after
+  the runt lines is admitted, since only headers and pixel words are
+  stored, but its words wait in the FIFO while the lane reads the padding.
+  The line after it finds 362 words free only if the lane has read 211 of
+  those 361 words by its SAV, 7,627 cycles after the full line's SAV, which
+  holds while the lane is less than 5,939 cycles behind at the full line's
+  SAV (5,517 at ten cycles a slot). Two runt lines in a row thus cost no
+  line at either rate (3,338 and 4,786 cycles behind), and three cost none
+  at eight cycles a slot (5,007). The figures under 625-line timing are
+  within a few percent of these.
+- The lane reaches one word in eight cycles only while at most three other
+  channels of the lane have words. Four channels streaming video beside a
+  channel that reads padding leave it about one word in nine cycles, and
+  three runt lines in a row then cost the second full line after them. The
+  DRAM port bounds the rate too: with the other lane streaming and DRAM
+  taking one beat in three cycles, five channels of a lane share about
+  0.215 beat a cycle, one word of a channel in about 11.6 cycles, and two
+  runt lines in a row on all five channels then cost the second full line
+  on each of them. Both cases were run as bench probes and dropped one line
+  a field on each such channel. They are not kept as tests, since they show
+  a rate limit and not a fault.
+- Five lines with no payload in a row take more runs than the FIFO holds.
+  The fifth line's padding is stored while the second to fourth runs are
+  still being read, so the full line after them finds 150 words free and is
+  dropped, and the full lines after that one are taken (``runt_five``).
+  With more runs the full line would be taken and the one after it
+  dropped, since the lane would then be 8,345 cycles behind.
+- The marker at a field end waits until the last line's padding has ended,
+  because padding words take priority over it, so it always closes the
+  last run.
 - A trailing part of a pixel pair is discarded, and padding starts from the
   next whole word. A long line is cut at 360 words, and ``CH_STATUS.LONG``
   is set once, at its first extra byte. ``SHORT`` and ``LONG`` are set only
