@@ -107,6 +107,7 @@ module vcap #(
   logic [319:0] fifo_wr_data;
   logic [99:0]  fifo_free;
   logic [9:0]   fifo_rd_en;
+  logic [9:0]   fifo_rd_last;
   logic [319:0] fifo_rd_data;
   logic [9:0]   fifo_not_empty;
   logic [9:0]   capture_busy;
@@ -150,6 +151,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[31:0]),
     .free      (fifo_free[9:0]),
     .rd_en     (fifo_rd_en[0]),
+    .rd_last   (fifo_rd_last[0]),
     .rd_data   (fifo_rd_data[31:0]),
     .not_empty (fifo_not_empty[0]),
     .bist_sel  (fifo_bist_sel[0]),
@@ -189,6 +191,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[63:32]),
     .free      (fifo_free[19:10]),
     .rd_en     (fifo_rd_en[1]),
+    .rd_last   (fifo_rd_last[1]),
     .rd_data   (fifo_rd_data[63:32]),
     .not_empty (fifo_not_empty[1]),
     .bist_sel  (fifo_bist_sel[1]),
@@ -228,6 +231,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[95:64]),
     .free      (fifo_free[29:20]),
     .rd_en     (fifo_rd_en[2]),
+    .rd_last   (fifo_rd_last[2]),
     .rd_data   (fifo_rd_data[95:64]),
     .not_empty (fifo_not_empty[2]),
     .bist_sel  (fifo_bist_sel[2]),
@@ -267,6 +271,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[127:96]),
     .free      (fifo_free[39:30]),
     .rd_en     (fifo_rd_en[3]),
+    .rd_last   (fifo_rd_last[3]),
     .rd_data   (fifo_rd_data[127:96]),
     .not_empty (fifo_not_empty[3]),
     .bist_sel  (fifo_bist_sel[3]),
@@ -306,6 +311,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[159:128]),
     .free      (fifo_free[49:40]),
     .rd_en     (fifo_rd_en[4]),
+    .rd_last   (fifo_rd_last[4]),
     .rd_data   (fifo_rd_data[159:128]),
     .not_empty (fifo_not_empty[4]),
     .bist_sel  (fifo_bist_sel[4]),
@@ -345,6 +351,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[191:160]),
     .free      (fifo_free[59:50]),
     .rd_en     (fifo_rd_en[5]),
+    .rd_last   (fifo_rd_last[5]),
     .rd_data   (fifo_rd_data[191:160]),
     .not_empty (fifo_not_empty[5]),
     .bist_sel  (fifo_bist_sel[5]),
@@ -384,6 +391,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[223:192]),
     .free      (fifo_free[69:60]),
     .rd_en     (fifo_rd_en[6]),
+    .rd_last   (fifo_rd_last[6]),
     .rd_data   (fifo_rd_data[223:192]),
     .not_empty (fifo_not_empty[6]),
     .bist_sel  (fifo_bist_sel[6]),
@@ -423,6 +431,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[255:224]),
     .free      (fifo_free[79:70]),
     .rd_en     (fifo_rd_en[7]),
+    .rd_last   (fifo_rd_last[7]),
     .rd_data   (fifo_rd_data[255:224]),
     .not_empty (fifo_not_empty[7]),
     .bist_sel  (fifo_bist_sel[7]),
@@ -462,6 +471,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[287:256]),
     .free      (fifo_free[89:80]),
     .rd_en     (fifo_rd_en[8]),
+    .rd_last   (fifo_rd_last[8]),
     .rd_data   (fifo_rd_data[287:256]),
     .not_empty (fifo_not_empty[8]),
     .bist_sel  (fifo_bist_sel[8]),
@@ -501,6 +511,7 @@ module vcap #(
     .wr_data   (fifo_wr_data[319:288]),
     .free      (fifo_free[99:90]),
     .rd_en     (fifo_rd_en[9]),
+    .rd_last   (fifo_rd_last[9]),
     .rd_data   (fifo_rd_data[319:288]),
     .not_empty (fifo_not_empty[9]),
     .bist_sel  (fifo_bist_sel[9]),
@@ -532,6 +543,7 @@ module vcap #(
     .test_mode     (test_mode),
     .hold          (mbist_active),
     .fifo_rd_en    (fifo_rd_en[4:0]),
+    .fifo_rd_last  (fifo_rd_last[4:0]),
     .fifo_rd_data  (fifo_rd_data[159:0]),
     .fifo_not_empty(fifo_not_empty[4:0]),
     .step          (step[79:0]),
@@ -560,6 +572,7 @@ module vcap #(
     .test_mode     (test_mode),
     .hold          (mbist_active),
     .fifo_rd_en    (fifo_rd_en[9:5]),
+    .fifo_rd_last  (fifo_rd_last[9:5]),
     .fifo_rd_data  (fifo_rd_data[319:160]),
     .fifo_not_empty(fifo_not_empty[9:5]),
     .step          (step[159:80]),

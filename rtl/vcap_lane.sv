@@ -8,6 +8,7 @@ module vcap_lane #(
   input  logic         test_mode,
   input  logic         hold,
   output logic [4:0]   fifo_rd_en,
+  output logic [4:0]   fifo_rd_last,
   input  logic [159:0] fifo_rd_data,
   input  logic [4:0]   fifo_not_empty,
   input  logic [79:0]  step,
@@ -102,6 +103,7 @@ module vcap_lane #(
   logic [4:0]  back_we;
   logic [4:0]  flush_need;
   logic [4:0]  line_active;
+  logic [4:0]  last_word;       // the channel's next read is the last word of its line
 
   for (genvar c = 0; c < 5; c++) begin : g_channel
     line_state_t channel_state;
@@ -128,6 +130,7 @@ module vcap_lane #(
     assign state[c] = channel_state;
     assign flush_need[c] = (channel_state.words_left == 9'd0) && (channel_state.pairs_left != 9'd0);
     assign line_active[c] = (channel_state.words_left != 9'd0) || (channel_state.pairs_left != 9'd0);
+    assign last_word[c] = channel_state.words_left == 9'd1;
   end
 
   // L0 SCHEDULE
@@ -143,7 +146,9 @@ module vcap_lane #(
     .pk_space      (pk_space),
     .flush_need    (flush_need),
     .line_active   (line_active),
+    .last_word     (last_word),
     .fifo_rd_en    (fifo_rd_en),
+    .fifo_rd_last  (fifo_rd_last),
     .issue_valid   (issue_valid),
     .issue_chan    (issue_chan),
     .busy          (busy)

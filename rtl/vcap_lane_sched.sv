@@ -8,7 +8,9 @@ module vcap_lane_sched (
   input  logic [4:0] pk_space,
   input  logic [4:0] flush_need,
   input  logic [4:0] line_active,
+  input  logic [4:0] last_word,
   output logic [4:0] fifo_rd_en,
+  output logic [4:0] fifo_rd_last,
   output logic       issue_valid,
   output logic [2:0] issue_chan,
   output logic [4:0] busy
@@ -56,12 +58,14 @@ module vcap_lane_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_rd_en <= 5'd0;
+      fifo_rd_last <= 5'd0;
       issue_valid <= 1'b0;
       issue_chan <= 3'd0;
       last_grant <= 5'd0;
       issued <= '0;
     end else begin
       fifo_rd_en <= grant & ~flush_need;
+      fifo_rd_last <= grant & last_word;
       issue_valid <= grant != 5'd0;
       issue_chan <= grant_chan;
       if (grant != 5'd0) begin

@@ -9,6 +9,7 @@ module vcap_line_fifo (
   input  logic [31:0] wr_data,
   output logic [9:0]  free,
   input  logic        rd_en,
+  input  logic        rd_last,
   output logic [31:0] rd_data,
   output logic        not_empty,
   input  logic        bist_sel,
@@ -19,7 +20,7 @@ module vcap_line_fifo (
 );
 
   localparam logic [9:0]  DEPTH = 10'd512;
-  localparam int          RUNS = 3;
+  localparam int          RUNS = 2;
   localparam logic [31:0] BLACK = 32'h1080_1080;
 
   logic [8:0]  write_pointer;
@@ -31,21 +32,18 @@ module vcap_line_fifo (
   logic [31:0] macro_data;
 
   // PADDING RUNS
-  // Padding words are counted, not stored, so that they take no room that admission counts. A run
-  // keeps the address at which it stands among the stored words and the number of its words not yet
-  // read, and the lane reads those words as black at that address. Entry 0 is the oldest run. With
-  // every entry taken, a further line's padding is stored as ordinary words.
+  // Padding words are not stored, so that they take no room that admission counts. The first padding
+  // word of a line opens a run at the address where it would have been stored, and reads at that
+  // address give black until the lane reads the last word of the line (rd_last). A run is reached only
+  // once its header has been read, since the header is stored ahead of it. With both entries taken, a
+  // further line's padding is stored as ordinary words. Entry 0 is the older run.
   logic [RUNS-1:0]      run_valid;
   logic [RUNS-1:0][8:0] run_address;
-  logic [RUNS-1:0][8:0] run_count;
-  logic                 run_open;          // the last run still takes words
-  logic [RUNS-1:0]      run_last;
+  logic                 run_open;          // the last run's line is still being padded
   logic [RUNS-1:0]      run_new;
   logic [RUNS-1:0]      valid_next;
   logic [RUNS-1:0][8:0] address_next;
-  logic [RUNS-1:0][8:0] count_next;
   logic                 pad_start;
-  logic                 pad_add;
   logic                 pad_take;
   logic                 store;
   logic                 pad_hit;
@@ -53,40 +51,36 @@ module vcap_line_fifo (
   logic                 sram_read;
   logic                 open_next;
   logic                 run_done;
-  logic                 runs_left;
 
   assign pad_start = wr_en && wr_pad && !run_open && !run_valid[RUNS-1];
-  assign pad_add = wr_en && wr_pad && run_open;
-  assign pad_take = pad_start || pad_add;
+  assign pad_take = pad_start || (wr_en && wr_pad && run_open);
   assign store = wr_en && !pad_take;
-  assign pad_hit = run_valid[0] && run_count[0] != 9'd0 && read_pointer == run_address[0];
+  assign open_next = pad_take || (run_open && !store);
+  assign pad_hit = run_valid[0] && read_pointer == run_address[0];
   assign pad_read = rd_en && pad_hit;
   assign sram_read = rd_en && !pad_hit;
-  assign open_next = pad_take || (run_open && !store);
+  assign run_done = pad_read && rd_last;
 
   for (genvar entry = 0; entry < RUNS; entry++) begin : g_run
-    if (entry == RUNS - 1) begin : g_tail
-      assign run_last[entry] = run_valid[entry];
-    end else begin : g_inner
-      assign run_last[entry] = run_valid[entry] && !run_valid[entry + 1];
-    end
-
     if (entry == 0) begin : g_head
       assign run_new[entry] = pad_start && !run_valid[entry];
-      assign count_next[entry] = run_new[entry] ? 9'd1 : run_count[entry] + {8'd0, pad_add && run_last[entry]} - {8'd0, pad_read};
     end else begin : g_later
       assign run_new[entry] = pad_start && !run_valid[entry] && run_valid[entry - 1];
-      assign count_next[entry] = run_new[entry] ? 9'd1 : run_count[entry] + {8'd0, pad_add && run_last[entry]};
     end
 
     assign valid_next[entry] = run_valid[entry] || run_new[entry];
     assign address_next[entry] = run_new[entry] ? write_pointer + {8'd0, held_valid} : run_address[entry];
   end
 
-  // The oldest run leaves once it is closed and read out, and the others move down one entry. Only the
-  // read of its last word or the write that closes it can end it, which keeps the runs on the pointer gate.
-  assign run_done = (pad_read || store) && valid_next[0] && count_next[0] == 9'd0 && !(open_next && !valid_next[1]);
-  assign runs_left = count_next != '0;
+  logic       head_valid_next;
+  logic [8:0] head_address_next;
+  logic [8:0] read_pointer_next;
+  logic       pad_ready_next;
+
+  assign head_valid_next = run_done ? valid_next[1] : valid_next[0];
+  assign head_address_next = run_done ? address_next[1] : address_next[0];
+  assign read_pointer_next = read_pointer + {8'd0, sram_read};
+  assign pad_ready_next = head_valid_next && read_pointer_next == head_address_next;
 
   // PORT ARBITRATION
   // A waiting word always sits at write_pointer, so it needs no address of its own.
@@ -135,7 +129,7 @@ module vcap_line_fifo (
   end
 
   // POINTERS AND LEVEL
-  // free counts stored words only, and not_empty also covers padding words still to be read.
+  // free counts stored words only, and not_empty also covers a run that the lane has reached.
   assign free_next = free - {9'd0, store} + {9'd0, sram_read};
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
@@ -148,11 +142,9 @@ module vcap_line_fifo (
       if (macro_write) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (sram_read) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
+      read_pointer <= read_pointer_next;
       free <= free_next;
-      not_empty <= free_next != DEPTH || runs_left;
+      not_empty <= free_next != DEPTH || pad_ready_next;
     end
   end
 
@@ -160,37 +152,27 @@ module vcap_line_fifo (
     if (!rst_n) begin
       run_valid <= '0;
       run_address <= '0;
-      run_count <= '0;
       run_open <= 1'b0;
     end else begin
       if (run_done) begin
         run_valid <= {1'b0, valid_next[RUNS-1:1]};
         run_address <= {9'd0, address_next[RUNS-1:1]};
-        run_count <= {9'd0, count_next[RUNS-1:1]};
       end else begin
         run_valid <= valid_next;
         run_address <= address_next;
-        run_count <= count_next;
       end
       run_open <= open_next;
     end
   end
 
   // READ DATA
-  // A padding word leaves in the cycle in which a stored word would, in place of the macro's data.
+  // A padding word leaves two cycles after its read, when a stored word would, in place of the macro's data.
   logic pad_pending;
-  logic macro_read;
   logic pad_word;
 
   always_ff @(posedge clk) begin
     pad_pending <= pad_read;
-    macro_read <= bist_sel ? bist_ren : sram_read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pad_pending || macro_read) begin
-      pad_word <= pad_pending;
-    end
+    pad_word <= pad_pending;
   end
 
   assign rd_data = pad_word ? BLACK : macro_data;
