@@ -630,16 +630,20 @@ set all_mean [mean_arrivals $all_pins]
 puts [format "ungated register mean %.3f ns slow, %.3f ns fast; branches land within %.3f ns of it; all registers %.3f ns slow, %.3f ns fast" \
   [dict get $mean slow] [dict get $mean fast] $worst [dict get $all_mean slow] [dict get $all_mean fast]]
 
+# A tap whose feeders all joined other nets drives nothing, and goes first, so that a feeder
+# left without it goes too.
 set removed 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_feed* [$inst getName]] && [fanout [output_net $inst]] == 0} {
-    set net [output_net $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+foreach pattern {clkbuf_tap_* clkbuf_feed*} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [fanout [output_net $inst]] == 0} {
+      set net [output_net $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
 }
-puts "removed $removed feeders without a branch"
+puts "removed $removed taps and feeders without a branch"
 
 # FANOUT
 foreach net [$block getNets] {
