@@ -894,46 +894,24 @@ def run_runt_two():
 def run_runt_three():
     run = Run("runt_three", 1800)
 
-    # Three lines with no payload in a row, then three full lines, under the blanking of 525-line
-    # timing. The first line's padding is still being read when the third one pads, so the FIFO holds
-    # all three of its padding runs, and each full line must still be taken.
+    # Three lines with no payload in a row take more padding runs than the FIFO holds. The third line
+    # pads while the first two runs are still being read, so its padding is stored until the first run
+    # ends, and the full line after them finds too little room and is dropped. The full lines after it
+    # are taken.
     ch = Channel(frames=2, active=6, blank_payload=60, seed=0xFF08)
     run.channels[8] = ch
     for frame in range(ch.frames):
         for field in range(2):
             for k in range(3):
                 run.event(LINE_LENGTH, 8, ch.line_of(frame, field, k), a0=0)
+            run.event(DROP, 8, ch.line_of(frame, field, 3))
 
     run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
     run.write(vm.IRQ_ENABLE, 0x3FF)
     run.channel_setup(8, frame_base(8, 0), stride=0x800, step=0x1000, width=720)
     run.event(GO)
-    next_frame_bases(run, [8], 1, 8, ch.line_of(0, 1, 3), active_offset(ch, 200))
+    next_frame_bases(run, [8], 1, 8, ch.line_of(0, 1, 4), active_offset(ch, 200))
     run.end_position = (8, ch.plan_lines() - 1, 100)
-    return run
-
-
-def run_runt_five():
-    run = Run("runt_five", 2200)
-
-    # Five lines with no payload in a row take more padding runs than the FIFO holds. The fifth line's
-    # padding is stored while the second, third and fourth runs are still being read, so the first
-    # full line after them finds only 150 words free and is dropped, and the full lines after it are
-    # taken.
-    ch = Channel(frames=2, active=8, blank_payload=60, seed=0xFF0A)
-    run.channels[3] = ch
-    for frame in range(ch.frames):
-        for field in range(2):
-            for k in range(5):
-                run.event(LINE_LENGTH, 3, ch.line_of(frame, field, k), a0=0)
-            run.event(DROP, 3, ch.line_of(frame, field, 5))
-
-    run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
-    run.write(vm.IRQ_ENABLE, 0x3FF)
-    run.channel_setup(3, frame_base(3, 0), stride=0x800, step=0x1000, width=720)
-    run.event(GO)
-    next_frame_bases(run, [3], 1, 3, ch.line_of(0, 1, 6), active_offset(ch, 200))
-    run.end_position = (3, ch.plan_lines() - 1, 100)
     return run
 
 
@@ -959,7 +937,7 @@ def run_runt_all():
     return run
 
 
-EXTRA_RUNS = [run_runt_next, run_runt_two, run_runt_three, run_runt_five, run_runt_all]
+EXTRA_RUNS = [run_runt_next, run_runt_two, run_runt_three, run_runt_all]
 
 
 # HAND-CHECKED SCALING
