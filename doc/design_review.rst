@@ -497,8 +497,9 @@ was found that changes while its gate is closed. Two faults were found.
 Padding runs
 ------------
 
-Commit 12c6e8e stops storing padding words in the line FIFO (specification,
-Line FIFO). The changed plan was read by a reviewer who had no part in it,
+Commit 12c6e8e stopped storing padding words in the line FIFO, with three
+runs of an address and a count each. The changed plan was read by a
+reviewer who had no part in it,
 from the requirements, the specification and the interface alone, with
 cycle counts for runt lines in a row under 525 and 625-line timing, on one
 channel and on several channels of a lane, field ends and ``ENABLE``
@@ -506,7 +507,11 @@ cleared during padding, an SAV during padding, long lines, AXI stalls,
 admission at exactly 362 free words, resets in mid-run, BIST and the
 holding-register rule. No fault was found in the holding register, the
 admission count, the run addressing, the disable and field-end cases, the
-resets or BIST. Seven findings were reported.
+resets or BIST. Seven findings were reported. The runs were then cut to
+two, each an address alone, ended by the lane's last-word flag, because
+the counts pushed the placed utilization over its bound (specification,
+Line FIFO; ``runs/runt_line.rst``). The table gives the findings with
+the design as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +542,10 @@ resets or BIST. Seven findings were reported.
        channels of the lane have words. With four channels streaming beside
        it, a channel gets about one word in nine cycles, and three runt
        lines in a row cost the second full line after them.
-     - The specification gives the rate with busy channels and this case.
-     - bench probe of this case (one line a field dropped)
+     - With two runs, three runt lines in a row cost the first full line
+       after them at any rate, and the specification says so.
+     - bench probe of this case on three runs (one line a field dropped);
+       ``runt_three``
    * - PR-3
      - minor
      - The throughput figures left out the flush slot of each line: a line
@@ -551,18 +558,18 @@ resets or BIST. Seven findings were reported.
      - minor
      - ``runt_three`` (lines of 100, 6 and 0 pixels) held at most two runs at
        once, and no test reached a full set of runs or the padding stored
-       when all three are taken.
-     - ``runt_three`` now has three lines with no payload, which fill all
-       three runs, and ``runt_five`` has five, which expects the first full
-       line after them dropped and the others taken. Both stay outside the
-       sign-off list, whose twelve runs are locked.
-     - ``make bench-runt``; both runs fail with two runs a FIFO
+       when all runs are taken.
+     - ``runt_two`` fills both runs, and ``runt_three`` has three lines with
+       no payload, which store padding and expect the first full line after
+       them dropped and the others taken. Both stay outside the sign-off
+       list, whose twelve runs are locked.
+     - ``make bench-runt``
    * - PR-5
      - minor
      - The interface bounded a frame's first header at 511 words after the
        pins saw it. With runt lines ahead of it, up to 150 stored words and
-       three lines of padding can wait before it.
-     - The interface gives 1,230 words.
+       the padding of the runs can wait before it.
+     - The interface gives 870 words (150 stored words and two runs).
      - none; the bound follows from the admission rule and the three runs
    * - PR-6
      - minor
@@ -577,8 +584,8 @@ resets or BIST. Seven findings were reported.
        runt runs pass through the select; no run aims at the edge case
    * - PR-7
      - minor
-     - Stale figures: 30 gated flops a FIFO (now 88), 121 signals in the
-       FIFO row cut (now 122, with the padding flag), padding kept inside
+     - Stale figures: 30 gated flops a FIFO (now 51), 121 signals in the
+       FIFO row cut (now 123, with the padding and last-word flags), padding kept inside
        the reservation, and no statement that a field's marker waits for
        the last line's padding.
      - Corrected in the specification.

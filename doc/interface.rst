@@ -99,14 +99,12 @@ Capture then goes on field after field.
   two core cycles, and an SAV that comes before the padding of the previous
   line has ended drops its line (``CH_STATUS.DROP``). Padding takes no room
   in the line FIFO, so under standard horizontal blanking a runt line does
-  not cost the next line, also when two or three come in a row. The lane
-  still reads the padding and writes it to DRAM, a whole line in less than
-  a fifth of a line time. Runt lines in a row can therefore leave the lane
-  over a line time behind, and a later full line is then dropped. Two in a
-  row cost no line while the lane reads the channel at one word in ten core
-  cycles or faster, and three at one word in eight (the specification gives
-  the rates). From the fourth in a row on, a full line after them is
-  dropped.
+  not cost the next line, also when two come in a row. The line FIFO holds
+  the padding of two lines at a time, and after three lines with no
+  payload in a row the next full line is dropped. The lane still reads the padding
+  and writes it to DRAM, a whole line in less than a fifth of a line time,
+  and with the DRAM port busy two runt lines in a row on all five channels
+  of a lane can cost a later full line (the specification gives the rates).
 - With no vertical blanking lines, a field also ends at an SAV whose F
   differs from the open field's.
 - A line is only taken whole. When its line FIFO lacks room for a whole line
@@ -185,8 +183,9 @@ last burst of a line holding the rest. For W = 720 that is eleven bursts of
 
 ``FRAME_BASE``, ``LINE_STRIDE``, ``STEP`` and ``OUT_WIDTH`` are shadowed at
 the start of each frame. A frame starts for the lane and the packer when its
-first line's header leaves the line FIFO, which can be up to 1,230 words
-after the pins saw it (150 stored words and the padding of three lines). A write takes effect from the first frame that starts after
+first line's header leaves the line FIFO, which can be up to 870 words
+after the pins saw it (150 stored words and the padding of two lines).
+A write takes effect from the first frame that starts after
 it in that sense, so software changes them only while the channel is
 disabled and not busy, or well clear of a frame start.
 

@@ -294,22 +294,22 @@ cycles. The free count and the
 not-empty flag are registered, and the free count counts a held word as
 used.
 
-Padding words are counted, not stored. The capture flags each padding
-word, and the FIFO keeps the padding of a line as a run: the address at
-which the run stands among the stored words, and the number of its words
-not yet read. When the read pointer reaches that address, a read leaves
-the macro and the read pointer alone and counts the run down, and a flag
-taken at the read and delayed with the read's latency selects black
-(``0x10801080``) in place of the DOUT register in cycle t + 2, when the
-lane takes the word. The select sits after the register, which stays the
-BIST read-back.
-The FIFO holds three runs, oldest first. A run closes at the next stored
-word, which is the next line's header or a marker, and leaves the FIFO at
-the read of its last word or at that write. With three runs held, the
-padding of a further line is stored as ordinary words. The free count
-counts stored words only, so padding takes none of the room that
-admission asks for, and the not-empty flag also covers padding still to
-be read.
+Padding words are not stored. The capture flags each padding word, and
+the first one of a line opens a run at the address where it would have
+been stored. The FIFO keeps two runs, oldest first, each as that address
+alone. A read at the address of the oldest run leaves the macro and the
+read pointer alone, and a flag taken at the read and delayed with the
+read's latency selects black (``0x10801080``) in place of the DOUT register
+in cycle t + 2, when the lane takes the word. The select sits after the
+register, which stays the BIST read-back. The run needs no count, because
+it ends with its line: the lane marks the read of a line's last word
+(``fifo_rd_last``, from its count of the words left in the line), and that
+read closes the oldest run. The header of a line is stored ahead of its
+run, so the read pointer reaches a run only inside its line. With two runs
+held, the padding of a further line is stored as ordinary words until one
+is free. The free count counts stored words only, so padding takes none of
+the room that admission asks for, and the not-empty flag also covers a run
+that the read pointer has reached.
 
 Clock-to-DOUT of the 512x32 is 6.45 ns at the slow corner, so DOUT goes
 straight into a register beside the macro's pins. A read issued in cycle t
@@ -332,7 +332,8 @@ decisions are made only in its first cycle.
    * - d
      - L0
      - schedule by round robin over the eligible channels, then register
-       the FIFO read (none for a flush slot)
+       the FIFO read (none for a flush slot), flagged as the line's last
+       word when one word of the line is left (``fifo_rd_last``)
    * - d + 1, d + 2
      - L1
      - SRAM access, then DOUT into the wrapper's register
@@ -813,7 +814,7 @@ packers' data, write-data and line gates). Release 1.2 adds 72.
      - flops behind them
    * - capture units and line FIFOs
      - 40
-     - 2,370
+     - 2,000
    * - register file
      - 9
      - 997
@@ -828,16 +829,16 @@ packers' data, write-data and line gates). Release 1.2 adds 72.
      - 296
    * - all
      - 72
-     - 4,430
+     - 4,060
 
-The counts include the line FIFOs' padding runs, 58 flops a FIFO behind
+The counts include the line FIFOs' padding runs, 21 flops a FIFO behind
 the pointer gate, which came after the gates (RTL freeze). Each changed
 unit is proven cycle-identical at its outputs to its frozen version of
 1338017, with each gate modelled by its enable
 (``tests/cases/clock_gating``). The padding runs are applied to the frozen
-capture unit and line FIFO as well (``frozen_capture.patch``,
-``frozen_line_fifo.patch``), so that their proofs still compare the gates
-alone.
+capture unit, line FIFO and lane as well (``frozen_capture.patch``,
+``frozen_line_fifo.patch``, ``frozen_lane.patch``), so that their proofs
+still compare the gates alone.
 
 Capture and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^
@@ -888,13 +889,12 @@ once a symbol, and the line and field state a few times a line.
      - a write, a read, or a word waiting in the holding register
      - ``wr_en``, ``rd_en``, ``held_valid``
      - ``held_valid``, ``write_pointer``, ``read_pointer``, ``free``,
-       ``not_empty``, ``run_valid``, ``run_address``, ``run_count``,
-       ``run_open``
-     - 88
+       ``not_empty``, ``run_valid``, ``run_address``, ``run_open``
+     - 51
 
 Every gate is opened by ``test_mode`` through its test enable in scan shift
 and capture, and by ``CTRL.CLOCK_ON`` in the virus workload. This puts 149
-flops of each capture unit and 88 of each FIFO behind gates, 2,370 in all.
+flops of each capture unit and 51 of each FIFO behind gates, 2,000 in all.
 
 We take every enable from flops, or from ``enable`` one gate after its
 flops, and make it wider than the exact load conditions. The code decode, the
@@ -1406,13 +1406,13 @@ going to pin access and local wiring, which leaves 1.79 tracks per um.
      - use
    * - FIFO row, 117 um
      - between the two FIFOs
-     - 122
+     - 123
      - 209
-     - 58 %
+     - 59 %
 
 - The FIFO row cut carries the east FIFO's write side from its capture unit
   (enable, padding flag, 32 data, 10 free), the west FIFO's read side to its lane
-  (enable, 32 data, not empty) and the BIST drive of the west FIFO (select,
+  (enable, last word, 32 data, not empty) and the BIST drive of the west FIFO (select,
   write, read, 9 address, 32 data).
 
 The burst buffers need no channel of their own. Their pin edges open onto
@@ -2074,11 +2074,7 @@ author.
      - scoreboard, every line at its own address, no line dropped
    * - ``test=runt_three`` (``make bench-runt``, outside the sign-off list)
      - one channel, each field three lines with no payload in a row, then
-       three full lines, which fills all three padding runs of the FIFO
-     - scoreboard, every line at its own address, no line dropped
-   * - ``test=runt_five`` (``make bench-runt``, outside the sign-off list)
-     - one channel, each field five lines with no payload in a row, then
-       three full lines
+       three full lines, one more line than the FIFO holds runs for
      - scoreboard, the first full line dropped and the others at their own
        addresses
    * - ``test=runt_all`` (``make bench-runt``, outside the sign-off list)
@@ -2112,25 +2108,27 @@ the first reset, in which the hold must work, are simulated.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 12c6e8e, the padding runs of the line FIFO
+The RTL is frozen at commit f85bd88, the padding runs of the line FIFO
 (Line FIFO). Its reason is a failing test: under the horizontal blanking of
 525-line timing a runt line's padding, stored and counted against
 admission, left too little room for the next line, which was dropped
 (bench runs ``runt_next`` and ``runt_two``, 720 beats missing in each).
-The capture now flags its padding words (``fifo_wr_pad``), and the FIFO
-counts them instead of storing them. Both runs and ``runt_three`` pass, and
-the twelve runs are unchanged except the errors run, whose case now gives
-channels 6 and 7 a full line before the AXI hold, so that the FIFO is still
-151 and 150 stored words full at the last line's SAV. The clock-gating
-proofs take the same change on the frozen units.
+The capture now flags its padding words (``fifo_wr_pad``), the lane flags
+the read of a line's last word (``fifo_rd_last``), and the FIFO keeps the
+padding as runs instead of storing it. The runt runs pass, and the twelve
+runs are unchanged except the errors run, whose case now gives channels 6
+and 7 a full line before the AXI hold, so that the FIFO is still 151 and
+150 stored words full at the last line's SAV. The clock-gating proofs take
+the same change on the frozen units. A first version with three runs of a
+count each (12c6e8e) pushed the placed utilization to 56.8 %, over the
+floorplan's bound of 56 %, and this one places at 55.8 %.
 
-With this RTL the twelve runs cover 98.5 % of lines (1,203 of 1,221) and
-98.4 % of branches (565 of 574). The second and third run entries are
-reached only by the runt runs, which lie outside the coverage count. On
-the draw of 12c6e8e the bench catches 27 of 30 mutants and 18 of 20 in
-control logic. Two of the survivors, 8 and 108, lie in the padding runs of
-FIFOs on which no locked run pads with two runs at once, and ``runt_all``
-catches them (``make bench-runt-mutants``).
+With this RTL the twelve runs cover 98.5 % of lines (1,198 of 1,216) and
+98.6 % of branches (560 of 568). On the draw of f85bd88 the bench catches
+27 of 30 mutants and 19 of 20 in control logic. One survivor, mutant 8,
+lies in the padding runs: ``u_fifo_1`` never opens a run, which stores its
+padding as before, and no locked run pads twice in a row on channel 1.
+``runt_all`` catches it (``make bench-runt-mutants``).
 
 The freeze before it was commit 28cfc82, the clock gating of release 1.2
 (Clock gating). Its reason is the clock power record of release 1.1: in
@@ -2413,30 +2411,23 @@ Capture and line FIFO
   The line after it finds 362 words free only if the lane has read 211 of
   those 361 words by its SAV, 7,627 cycles after the full line's SAV, which
   holds while the lane is less than 5,939 cycles behind at the full line's
-  SAV (5,517 at ten cycles a slot). Two runt lines in a row thus cost no
-  line at either rate (3,338 and 4,786 cycles behind), and three cost none
-  at eight cycles a slot (5,007). The figures under 625-line timing are
-  within a few percent of these.
-- The lane reaches one word in eight cycles only while at most three other
-  channels of the lane have words. Four channels streaming video beside a
-  channel that reads padding leave it about one word in nine cycles, and
-  three runt lines in a row then cost the second full line after them. The
-  DRAM port bounds the rate too: with the other lane streaming and DRAM
-  taking one beat in three cycles, five channels of a lane share about
-  0.215 beat a cycle, one word of a channel in about 11.6 cycles, and two
-  runt lines in a row on all five channels then cost the second full line
-  on each of them. Both cases were run as bench probes and dropped one line
-  a field on each such channel. They are not kept as tests, since they show
-  a rate limit and not a fault.
-- Five lines with no payload in a row take more runs than the FIFO holds.
-  The fifth line's padding is stored while the second to fourth runs are
-  still being read, so the full line after them finds 150 words free and is
-  dropped, and the full lines after that one are taken (``runt_five``).
-  With more runs the full line would be taken and the one after it
-  dropped, since the lane would then be 8,345 cycles behind.
+  SAV (5,517 at ten cycles a slot). Two runt lines in a row leave it 3,338
+  cycles behind (4,786 at ten), so they cost no line. The figures under
+  625-line timing are within a few percent of these.
+- Three lines with no payload in a row take more runs than the FIFO holds.
+  The third line pads while the first two runs are still being read, so
+  its padding is stored until the first run ends, about 220 words, and the
+  full line after them finds too little room and is dropped
+  (``runt_three``). The full lines after that one are taken.
+- The DRAM port bounds the lane's rate too. With the other lane streaming
+  and DRAM taking one beat in three cycles, five channels of a lane share
+  about 0.215 beat a cycle, one word of a channel in about 11.6 cycles, and
+  two runt lines in a row on all five channels then cost the second full
+  line after them on each. A bench probe of this case dropped one line a
+  field on each of the five channels. It is not kept as a test, since it
+  shows a rate limit and not a fault.
 - The marker at a field end waits until the last line's padding has ended,
-  because padding words take priority over it, so it always closes the
-  last run.
+  because padding words take priority over it.
 - A trailing part of a pixel pair is discarded, and padding starts from the
   next whole word. A long line is cut at 360 words, and ``CH_STATUS.LONG``
   is set once, at its first extra byte. ``SHORT`` and ``LONG`` are set only
