@@ -384,11 +384,12 @@ bench-bad: $(BENCH_BUILD)/vcap_tb
 	@echo "bench-bad: the video model refuses the three skew changes of skew_bad"
 
 # BENCH ON RUNT LINES
-# Runt lines, alone and two and three in a row, on one channel and on all ten at once, each followed
-# by the horizontal blanking of 525-line timing. Every full line after them must be taken whole and
-# written in its place, except the one after three lines with no payload, which the case expects
-# dropped. These runs lie outside the sign-off list and are an own check of make signoff, not of ci.
-RUNT_TESTS := runt_next runt_two runt_three runt_all
+# Runt lines, alone and two and three in a row, on one channel and on all ten at once, and one behind
+# an AW hold, each followed by the horizontal blanking of 525-line timing. Every full line after them
+# must be taken whole and written in its place, except where three runt lines of up to 4 pixels come
+# in a row, whose next full line the case expects dropped. These runs lie outside the sign-off list
+# and are an own check of make signoff, not of ci.
+RUNT_TESTS := runt_next runt_two runt_three runt_stall runt_all
 
 .PHONY: bench-runt
 bench-runt: $(BENCH_BUILD)/vcap_tb

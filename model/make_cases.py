@@ -894,16 +894,16 @@ def run_runt_two():
 def run_runt_three():
     run = Run("runt_three", 1800)
 
-    # Three lines with no payload in a row take more padding runs than the FIFO holds. The third line
-    # pads while the first two runs are still being read, so its padding is stored until the first run
-    # ends, and the full line after them finds too little room and is dropped. The full lines after it
-    # are taken.
+    # Three runt lines in a row take more padding runs than the FIFO holds, and the third line's
+    # padding is stored until the first run ends. With no payload or 4 pixels in each runt line, the
+    # stored padding leaves the full line after them too little room, and it is dropped. With 8 pixels
+    # the first run ends early enough, and every line is taken. Each field has one of the three.
     ch = Channel(frames=2, active=6, blank_payload=60, seed=0xFF08)
     run.channels[8] = ch
-    for frame in range(ch.frames):
-        for field in range(2):
-            for k in range(3):
-                run.event(LINE_LENGTH, 8, ch.line_of(frame, field, k), a0=0)
+    for frame, field, length in ((0, 0, 0), (0, 1, 8), (1, 0, 16), (1, 1, 0)):
+        for k in range(3):
+            run.event(LINE_LENGTH, 8, ch.line_of(frame, field, k), a0=length)
+        if length < 16:
             run.event(DROP, 8, ch.line_of(frame, field, 3))
 
     run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
@@ -912,6 +912,32 @@ def run_runt_three():
     run.event(GO)
     next_frame_bases(run, [8], 1, 8, ch.line_of(0, 1, 4), active_offset(ch, 200))
     run.end_position = (8, ch.plan_lines() - 1, 100)
+    return run
+
+
+def run_runt_stall():
+    run = Run("runt_stall", 1600)
+
+    # An AW hold stops the lane in a full line, and a line with no payload follows. Its padding run
+    # opens while the lane still owes the full line's last words, and the last-word read of the full
+    # line must leave the run open, so that every later line lands at its own address.
+    ch = Channel(frames=2, active=4, blank_payload=60, seed=0xFF0B)
+    run.channels[0] = ch
+    for frame in range(ch.frames):
+        for field in range(2):
+            run.event(LINE_LENGTH, 0, ch.line_of(frame, field, 1), a0=0)
+
+    run.event(SLAVE, a0=AW_READY, a1=W_READY, a2=0)
+    run.write(vm.IRQ_ENABLE, 0x3FF)
+    run.channel_setup(0, frame_base(0, 0), stride=0x800, step=0x1000, width=720)
+    run.event(GO)
+    for frame in range(ch.frames):
+        for field in range(2):
+            run.event(SLAVE, 0, ch.line_of(frame, field, 0), active_offset(ch, 300), a0=AW_LOW, a1=W_READY, a2=0)
+            run.event(SLAVE, 0, ch.line_of(frame, field, 2), 50, a0=AW_READY, a1=W_READY, a2=0)
+            if (frame, field) == (0, 1):
+                next_frame_bases(run, [0], 1, 0, ch.line_of(0, 1, 2), active_offset(ch, 200))
+    run.end_position = (0, ch.plan_lines() - 1, 100)
     return run
 
 
@@ -937,7 +963,7 @@ def run_runt_all():
     return run
 
 
-EXTRA_RUNS = [run_runt_next, run_runt_two, run_runt_three, run_runt_all]
+EXTRA_RUNS = [run_runt_next, run_runt_two, run_runt_three, run_runt_stall, run_runt_all]
 
 
 # HAND-CHECKED SCALING
