@@ -510,7 +510,7 @@ admission count, the run addressing, the disable and field-end cases, the
 resets or BIST. Seven findings were reported. The runs were then cut to
 two, each an address alone, ended by the lane's last-word flag, because
 the counts pushed the placed utilization over its bound (specification,
-Line FIFO; ``runs/runt_line.rst``). The table gives the findings with
+RTL freeze; ``runs/runt_line.rst``). The table gives the findings with
 the design as it now stands.
 
 .. list-table::
@@ -570,7 +570,7 @@ the design as it now stands.
        pins saw it. With runt lines ahead of it, up to 150 stored words and
        the padding of the runs can wait before it.
      - The interface gives 870 words (150 stored words and two runs).
-     - none; the bound follows from the admission rule and the three runs
+     - none; the bound follows from the admission rule and the two runs
    * - PR-6
      - minor
      - The plan said black replaces the macro's data "in the same cycle"
@@ -590,3 +590,55 @@ the design as it now stands.
        the last line's padding.
      - Corrected in the specification.
      - reading of the specification change
+
+The second version (two runs of an address each, closed by the lane's
+last-word flag) was read again by a reviewer with no part in it, from the
+requirements, the specification, the interface and the table above. No
+fault was found in where a run can be reached, a line stored in part and
+then given a run, a disable or field end during padding, dropped lines,
+core reset, the holding register, the not-empty flag or the rate figures.
+Four findings were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - PR-8
+     - serious
+     - The plan let any read flagged as a line's last word close the
+       oldest run. With the lane held in a full line by an AW hold, a line
+       with no payload opens its run, and the full line's last read would
+       then close it. The next header would be read as a pixel, and every
+       later line would lose its framing.
+     - The plan now closes a run only with a flagged read at its address,
+       as the RTL already did (``run_done`` is a pad read with
+       ``rd_last``). A planted change that closes on any flagged read
+       fails ``runt_stall``.
+     - ``runt_stall`` (``make bench-runt``)
+   * - PR-9
+     - minor
+     - The interface said the lane writes a runt line to DRAM in less than
+       a fifth of a line time. It takes at least 2,896 cycles, 0.38 of a
+       line.
+     - Corrected.
+     - reading of the change
+   * - PR-10
+     - minor
+     - The interface gave the drop after three runt lines only for lines
+       with no payload. Three lines of 4 pixels also drop the next full
+       line under 525-line timing, and lines of 8 pixels do not.
+     - The interface and the specification give the rule with its
+       derivation.
+     - ``runt_three`` with lines of 0, 4 and 8 pixels
+   * - PR-11
+     - minor
+     - Text of the first version: padding "counted" in the FIFO, a run
+       opened only by a line's first padding word, the review's reference
+       to three runs.
+     - Corrected.
+     - reading of the change

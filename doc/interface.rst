@@ -100,11 +100,15 @@ Capture then goes on field after field.
   line has ended drops its line (``CH_STATUS.DROP``). Padding takes no room
   in the line FIFO, so under standard horizontal blanking a runt line does
   not cost the next line, also when two come in a row. The line FIFO holds
-  the padding of two lines at a time, and after three lines with no
-  payload in a row the next full line is dropped. The lane still reads the padding
-  and writes it to DRAM, a whole line in less than a fifth of a line time,
-  and with the DRAM port busy two runt lines in a row on all five channels
-  of a lane can cost a later full line (the specification gives the rates).
+  the padding of two lines at a time, and stores the padding of a third
+  while both are held. Under 525-line timing, three runt lines in a row
+  with up to 4 pixels each therefore drop the next full line, and lines of
+  8 pixels or more do not. Under 625-line timing only three lines with no
+  payload do. The lane still reads every padding word and writes the line
+  to DRAM, taking at least 2,896 core cycles a line, while a line with no
+  payload lasts about 1,227. With the DRAM port busy, two runt lines in a
+  row on all five channels of a lane can therefore cost a later full line
+  (the specification gives the rates).
 - With no vertical blanking lines, a field also ends at an SAV whose F
   differs from the open field's.
 - A line is only taken whole. When its line FIFO lacks room for a whole line

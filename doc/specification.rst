@@ -267,7 +267,7 @@ Capture
 - An admitted line is written as a header word (field, line, start of
   frame) and exactly 360 pixel words. A short line is padded with black and
   a long one cut, so the lane never loses word alignment. Padding words
-  are counted in the line FIFO and not stored (Line FIFO). Dropped lines are reported in ``CH_STATUS.DROP`` and
+  are flagged to the line FIFO, which does not store them (Line FIFO). Dropped lines are reported in ``CH_STATUS.DROP`` and
   ``CH_DROPPED``.
 - When V rises at the end of a field the capture writes one marker word
   (end of field, end of frame). A marker that finds no room stays pending
@@ -294,9 +294,10 @@ cycles. The free count and the
 not-empty flag are registered, and the free count counts a held word as
 used.
 
-Padding words are not stored. The capture flags each padding word, and
-the first one of a line opens a run at the address where it would have
-been stored. The FIFO keeps two runs, oldest first, each as that address
+Padding words are not stored. The capture flags each padding word. The
+first one of a line opens a run at the address where it would have been
+stored, and so does the first one after a run has freed, if a line's
+padding was being stored for want of a run. The FIFO keeps two runs, oldest first, each as that address
 alone. A read at the address of the oldest run leaves the macro and the
 read pointer alone, and a flag taken at the read and delayed with the
 read's latency selects black (``0x10801080``) in place of the DOUT register
@@ -304,7 +305,9 @@ in cycle t + 2, when the lane takes the word. The select sits after the
 register, which stays the BIST read-back. The run needs no count, because
 it ends with its line: the lane marks the read of a line's last word
 (``fifo_rd_last``, from its count of the words left in the line), and that
-read closes the oldest run. The header of a line is stored ahead of its
+read closes the oldest run when it is a read at the run's address. A
+flagged read anywhere else, the last word of a line without a run, leaves
+the runs alone, since the oldest run may then belong to a later line. The header of a line is stored ahead of its
 run, so the read pointer reaches a run only inside its line. With two runs
 held, the padding of a further line is stored as ordinary words until one
 is free. The free count counts stored words only, so padding takes none of
@@ -2073,10 +2076,14 @@ author.
        three full lines
      - scoreboard, every line at its own address, no line dropped
    * - ``test=runt_three`` (``make bench-runt``, outside the sign-off list)
-     - one channel, each field three lines with no payload in a row, then
-       three full lines, one more line than the FIFO holds runs for
-     - scoreboard, the first full line dropped and the others at their own
-       addresses
+     - one channel, each field three runt lines in a row, then three full
+       lines, with 0, 4 or 8 pixels in each runt line by field
+     - scoreboard, the first full line dropped after runt lines of 0 and
+       4 pixels and taken after 8 pixels, the others at their own addresses
+   * - ``test=runt_stall`` (``make bench-runt``, outside the sign-off list)
+     - one channel, each field a full line held by an AW hold, then a line
+       with no payload whose run opens while the full line is still owed
+     - scoreboard, every line at its own address
    * - ``test=runt_all`` (``make bench-runt``, outside the sign-off list)
      - all ten channels at once, each field two lines with no payload in a
        row, then three full lines, AXI never stalled
@@ -2414,11 +2421,17 @@ Capture and line FIFO
   SAV (5,517 at ten cycles a slot). Two runt lines in a row leave it 3,338
   cycles behind (4,786 at ten), so they cost no line. The figures under
   625-line timing are within a few percent of these.
-- Three lines with no payload in a row take more runs than the FIFO holds.
-  The third line pads while the first two runs are still being read, so
-  its padding is stored until the first run ends, about 220 words, and the
-  full line after them finds too little room and is dropped
-  (``runt_three``). The full lines after that one are taken.
+- Three runt lines in a row take more runs than the FIFO holds. The third
+  line pads while the first two runs are held, and its padding is stored
+  until the first run ends. With p pixel words in each runt line, the
+  first run ends about 2,890 + 9.8p cycles after the first SAV and the
+  third line's padding starts at about 2,474 + 53.4p, so about
+  209 - 20.8p words are stored at the next SAV, and the full line there is
+  dropped while that is over 150. Under 525-line timing three runt lines
+  of up to 4 pixels each (p = 2) drop it, and lines of 8 pixels or more do
+  not (``runt_three`` runs 0, 4 and 8 pixels). Under 625-line timing the
+  figure for lines with no payload is about 160 words, and only they drop
+  it. The full lines after the dropped one are taken.
 - The DRAM port bounds the lane's rate too. With the other lane streaming
   and DRAM taking one beat in three cycles, five channels of a lane share
   about 0.215 beat a cycle, one word of a channel in about 11.6 cycles, and

@@ -244,3 +244,21 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - 63.19 % final, 157 spare groups (33,898 um2)
      - clock_gating.rst
 
+   * - run19
+     - 12c6e8e (three padding runs with counts), eight threads
+     - make signoff from a clean clone; stopped in the tree stage (a tap without registers, Tcl domain error)
+     - placed +0.002 / 0
+     - \-
+     - \-
+     - \-
+     - 81,842 placed; logic cells 61,708 at synthesis
+     - runt_line.rst
+   * - run20
+     - 12c6e8e, flow of c1f9878, eight threads
+     - make signoff from a clean clone; stopped in the balance stage (the same tap, without a load); CI's floorplan check on the same RTL failed at 56.8 %
+     - placed +0.002 / 0
+     - \-
+     - \-
+     - \-
+     - 81,842 placed
+     - runt_line.rst
