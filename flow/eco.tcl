@@ -255,6 +255,42 @@ foreach line $macro_report {
 set_max_transition 2.5 [current_design]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design counts the route stage's antenna diodes as fanout, which sign-off does not. In
+# run21 two diodes took a net of eight loads over the Liberty's limit of eight, and the buffer
+# that split it (a buf_4 under 282 fF of routed wire) cost its path 0.37 ns: setup missed by
+# 0.132 ns at sign-off while the estimate here had +0.166. A fanout buffer that this call added on
+# a net with diodes is taken out again where its driver then has at most eight loads besides them.
+proc diode_load {iterm} {
+  return [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+}
+proc signal_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![diode_load $iterm]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set diode_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || ![string match fanout* $name]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set diodes [llength [lmap iterm [$in_net getITerms] {expr {[diode_load $iterm] ? 1 : [continue]}}]]
+  set merged [expr {[signal_loads $in_net] - 1 + [signal_loads [[$inst findITerm X] getNet]]}]
+  if {$diodes > 0 && $merged <= 8} {
+    lappend diode_buffers $name
+  }
+}
+if {[llength $diode_buffers] > 0} {
+  remove_buffers {*}$diode_buffers
+}
+puts "eco: [llength $diode_buffers] fanout buffers on nets with antenna diodes taken out: $diode_buffers"
+
 repair_timing -setup -setup_margin 0.05
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
