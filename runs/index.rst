@@ -262,3 +262,21 @@ the wires unless the stage says otherwise. A dash means the stage was not run.
      - \-
      - 81,842 placed
      - runt_line.rst
+   * - run21
+     - f85bd88 (two padding runs), flow of be115a4, eight threads
+     - make signoff from a clean clone; SIGNOFF FAIL on slack alone (setup -0.132 ns, 41 endpoints in lane 0, from an ECO fanout buffer on a net with antenna diodes); every other check passed
+     - sign-off -0.132 / -2.539 (slow); flow's own +0.166 before the ECO's route
+     - +0.034 at sign-off (fast)
+     - 0
+     - main deck 0, router 0, antenna 0
+     - logic cells 58,840 at synthesis; 55.8 % at the floorplan check
+     - runt_line.rst
+   * - run21b
+     - f85bd88, flow of 8cc9d23; run21's clone and build folder, from the ECO stage on, seven threads
+     - make signoff again in that folder; SIGNOFF PASS with 29 checks, every own check passing; release 1.2's virus power targets missed as in run18
+     - sign-off +0.174 / 0 (slow), +1.691 typical, +1.804 fast
+     - +0.034 at sign-off (fast), +0.183 (slow), 1,113 hold buffers
+     - 0
+     - main deck 0, router 0, antenna 0
+     - 65.0 % final; 55.8 % at the floorplan check
+     - runt_line.rst
